@@ -1,0 +1,184 @@
+// Word router and fill tracking for the sixteen window SRAMs (lane l, field role f is channel 4l+f).
+// Each cycle the first waiting word of the routed beat for every channel is loaded into that channel's
+// staging register, unless the channel's fill half is full. The fill half, write index and full flag of
+// each channel are kept here, together with the first-block marker of the block being filled. After a
+// reset, a flush or a dropped field, beats are discarded until one with field start.
+module occ_load_router
+  import occ_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                flush,
+
+  input  logic                                beat_valid,
+  input  logic [BEAT_WORDS*32-1:0]            beat_data,
+  input  logic [BEAT_WORDS*TAG_BITS-1:0]      beat_tag,
+  input  logic [BEAT_WORDS-1:0]               beat_written,
+  output logic [BEAT_WORDS-1:0]               word_granted,
+  output logic                                beat_done,
+
+  input  logic                                block_start,
+  input  logic                                field_drop,
+  output logic                                all_full,
+  output logic                                fill_half,
+  output logic                                block_first,
+  output logic [1:0]                          block_field,
+
+  output logic [LANES*FIELDS-1:0]             stage_valid,
+  output logic [LANES*FIELDS*SRAM_ADDR_BITS-1:0] stage_addr,
+  output logic [LANES*FIELDS*WORD_BITS-1:0]   stage_data
+);
+
+  localparam int CHANNELS = LANES * FIELDS;
+  localparam int INDEX_BITS = SRAM_ADDR_BITS - 1;
+  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(WINDOW_WORDS - 1);
+
+  logic [BEAT_WORDS-1:0] word_pending;
+  logic [BEAT_WORDS-1:0] word_window_start;
+  logic [BEAT_WORDS-1:0] word_field_start;
+  logic [3:0]            word_channel [BEAT_WORDS];
+  logic                  beat_field_start;
+  logic [1:0]            beat_field;
+  logic                  discard_beat;
+
+  logic [CHANNELS-1:0]   hit [BEAT_WORDS];
+  logic [CHANNELS-1:0]   earlier_hit [BEAT_WORDS];
+  logic [CHANNELS-1:0]   select [BEAT_WORDS];
+  logic [BEAT_WORDS-1:0] word_free;
+  logic [CHANNELS-1:0]   channel_hit;
+  logic [CHANNELS-1:0]   channel_write;
+  logic [CHANNELS-1:0]   channel_window_start;
+  logic [WORD_BITS-1:0]  channel_data [CHANNELS];
+  logic [2:0]            channel_word [CHANNELS];
+
+  logic                  discard;
+  logic [INDEX_BITS-1:0] write_index [CHANNELS];
+  logic [CHANNELS-1:0]   full;
+
+  // Word decode
+  always_comb begin
+    beat_field_start = 1'b0;
+    beat_field = 2'b00;
+    for (int w = 0; w < BEAT_WORDS; w++) begin
+      word_pending[w] = beat_valid && beat_tag[TAG_BITS*w+TAG_VALID] && !beat_written[w];
+      word_window_start[w] = beat_tag[TAG_BITS*w+TAG_WINDOW_START];
+      word_field_start[w] = beat_tag[TAG_BITS*w+TAG_FIELD_START];
+      word_channel[w] = beat_tag[TAG_BITS*w+:4];
+      if (beat_tag[TAG_BITS*w+TAG_VALID] && word_field_start[w]) begin
+        beat_field_start = 1'b1;
+        beat_field = beat_field | beat_data[32*w+30+:2];
+      end
+    end
+  end
+
+  assign discard_beat = discard && !beat_field_start;
+
+  // First waiting word per channel
+  always_comb begin
+    for (int w = 0; w < BEAT_WORDS; w++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        hit[w][c] = word_pending[w] && word_channel[w] == 4'(c);
+      end
+    end
+    earlier_hit[0] = '0;
+    for (int w = 1; w < BEAT_WORDS; w++) begin
+      earlier_hit[w] = earlier_hit[w-1] | hit[w-1];
+    end
+    for (int w = 0; w < BEAT_WORDS; w++) begin
+      select[w] = hit[w] & ~earlier_hit[w];
+      word_free[w] = |(select[w] & ~full);
+    end
+    channel_hit = earlier_hit[BEAT_WORDS-1] | hit[BEAT_WORDS-1];
+  end
+
+  assign channel_write = discard_beat ? '0 : channel_hit & ~full;
+  assign word_granted = discard_beat ? '0 : word_free;
+  assign beat_done = beat_valid && (discard_beat || (~word_pending | word_free) == '1);
+
+  // Channel data
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_word[c] = '0;
+      for (int w = BEAT_WORDS - 1; w >= 0; w--) begin
+        if (hit[w][c]) begin
+          channel_word[c] = 3'(w);
+        end
+      end
+      channel_data[c] = beat_data[32*channel_word[c]+:WORD_BITS];
+      channel_window_start[c] = word_window_start[channel_word[c]];
+    end
+  end
+
+  // Staging registers, data without reset
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      stage_data[WORD_BITS*c+:WORD_BITS] <= channel_data[c];
+      stage_addr[SRAM_ADDR_BITS*c+:SRAM_ADDR_BITS] <= {fill_half, channel_window_start[c] ? '0 : write_index[c]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (flush) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= channel_write;
+    end
+  end
+
+  // Fill tracking
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_index[c] <= '0;
+      end
+      full <= '0;
+      fill_half <= 1'b0;
+    end else if (flush) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_index[c] <= '0;
+      end
+      full <= '0;
+      fill_half <= 1'b0;
+    end else if (block_start || field_drop) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_index[c] <= '0;
+      end
+      full <= '0;
+      fill_half <= fill_half ^ block_start;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (channel_write[c]) begin
+          write_index[c] <= channel_window_start[c] ? INDEX_BITS'(1) : write_index[c] + 1'b1;
+          full[c] <= !channel_window_start[c] && write_index[c] == LAST_INDEX;
+        end
+      end
+    end
+  end
+
+  assign all_full = &full;
+
+  // Discard and first-block marker
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b1;
+      block_first <= 1'b0;
+      block_field <= 2'b00;
+    end else if (flush || field_drop) begin
+      discard <= 1'b1;
+      block_first <= 1'b0;
+    end else begin
+      if (beat_valid && beat_field_start) begin
+        discard <= 1'b0;
+      end
+      if (block_start) begin
+        block_first <= 1'b0;
+      end else if (beat_field_start && channel_write != '0) begin
+        block_first <= 1'b1;
+        block_field <= beat_field;
+      end
+    end
+  end
+
+endmodule
