@@ -54,14 +54,9 @@ module occ_lane
   logic [FIELDS-1:0][SRAM_BITS-1:0] sram_read_data;
   logic [FIELDS-1:0][SRAM_BITS-1:0] read_word_q;
 
-  logic line_write;
-  logic [1:0] line_buffer;
-  logic [$clog2(ROW_WORDS)-1:0] line_slot;
-  logic row_start;
-  logic [$clog2(WINDOW_W)-1:0] column;
-  logic [1:0] position;
-  logic [1:0] top_buffer;
-  logic [1:0] middle_buffer;
+  logic [2:0] read_buffer;
+  logic [ROW_WORDS-1:0] read_slot;
+  logic pixel_valid_next;
   logic [FIELDS-1:0][9*PIXEL_BITS-1:0] window;
 
   logic mem_hold;
@@ -127,14 +122,9 @@ module occ_lane
     .start_half(wr_read_half),
     .read_enable(sequencer_read),
     .read_addr(read_addr),
-    .line_write(line_write),
-    .line_buffer(line_buffer),
-    .line_slot(line_slot),
-    .row_start(row_start),
-    .column(column),
-    .position(position),
-    .top_buffer(top_buffer),
-    .middle_buffer(middle_buffer),
+    .read_buffer(read_buffer),
+    .read_slot(read_slot),
+    .pixel_valid_next(pixel_valid_next),
     .clock_request(clock_request),
     .score_valid(err_valid),
     .score_first(err_first)
@@ -227,19 +217,15 @@ module occ_lane
     read_word_q <= sram_read_data;
   end
 
-  // Line registers and windows
+  // Line registers and windows, each field with its own registered selects
   for (genvar f = 0; f < FIELDS; f++) begin : gen_field
     occ_lane_field u_field (
       .clk(read_clk),
+      .rst_n(core_rst_n),
       .read_word(read_word_q[f][WORD_BITS-1:0]),
-      .line_write(line_write),
-      .line_buffer(line_buffer),
-      .line_slot(line_slot),
-      .row_start(row_start),
-      .column(column),
-      .position(position),
-      .top_buffer(top_buffer),
-      .middle_buffer(middle_buffer),
+      .read_buffer(read_buffer),
+      .read_slot(read_slot),
+      .pixel_valid_next(pixel_valid_next),
       .window(window[f])
     );
   end

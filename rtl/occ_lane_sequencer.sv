@@ -1,9 +1,10 @@
 // Read sequencer and pixel control of one lane.
 // After a start it reads window rows 0 and 1 word by word, then streams row y+2 during output row y.
 // Word 0 of a row is read two cycles before the row's first pixel and word k two cycles before pixel
-// 3k-2, so a row costs exactly BLOCK_W cycles. Each read tags its word for the line registers two cycles
-// later, the pixel counters run two cycles behind the reads, and the valid and first marks follow the
-// datapath to the east edge. The read clock stays requested until the last pixel has left.
+// 3k-2, so a row costs exactly BLOCK_W cycles. Each read hands the one-hot buffer and slot of its word to
+// the fields, which turn them into line register write enables, and the pixel valid goes to the fields one
+// cycle early so that their column selects are registered. The valid and first marks follow the datapath
+// to the east edge, and the read clock stays requested until the last pixel has left.
 module occ_lane_sequencer
   import occ_pkg::*;
 (
@@ -16,30 +17,19 @@ module occ_lane_sequencer
   output logic                             read_enable,
   output logic [SRAM_ADDR_BITS-1:0]        read_addr,
 
-  output logic                             line_write,
-  output logic [1:0]                       line_buffer,
-  output logic [$clog2(ROW_WORDS)-1:0]     line_slot,
-
-  output logic                             row_start,
-  output logic [$clog2(WINDOW_W)-1:0]      column,
-  output logic [1:0]                       position,
-  output logic [1:0]                       top_buffer,
-  output logic [1:0]                       middle_buffer,
+  output logic [2:0]                       read_buffer,
+  output logic [ROW_WORDS-1:0]             read_slot,
+  output logic                             pixel_valid_next,
 
   output logic                             clock_request,
   output logic                             score_valid,
   output logic                             score_first
 );
 
-  localparam int SLOT_BITS = $clog2(ROW_WORDS);
-  localparam int COLUMN_BITS = $clog2(WINDOW_W);
   localparam int PHASE_BITS = $clog2(BLOCK_W);
   localparam int INDEX_BITS = SRAM_ADDR_BITS - 1;
   localparam logic [INDEX_BITS-1:0] PRIME_LAST = INDEX_BITS'(2 * ROW_WORDS - 1);
-  localparam logic [SLOT_BITS-1:0] SLOT_LAST = SLOT_BITS'(ROW_WORDS - 1);
   localparam logic [PHASE_BITS-1:0] PHASE_LAST = PHASE_BITS'(BLOCK_W - 1);
-  localparam logic [COLUMN_BITS-1:0] COLUMN_FIRST = COLUMN_BITS'(2);
-  localparam logic [COLUMN_BITS-1:0] COLUMN_LAST = COLUMN_BITS'(WINDOW_W - 1);
 
   // The last pixel reaches the window two cycles after the last stream cycle and leaves the east
   // register four cycles later, with the clock still running so that err_valid can fall.
@@ -50,8 +40,8 @@ module occ_lane_sequencer
   logic prime_q;
   logic stream_q;
   logic [INDEX_BITS-1:0] index_q;
-  logic [SLOT_BITS-1:0] slot_q;
-  logic [1:0] buffer_q;
+  logic [ROW_WORDS-1:0] slot_q;
+  logic [2:0] buffer_q;
   logic [PHASE_BITS-1:0] phase_q;
   logic [3:0] row_q;
   logic [1:0] gap_q;
@@ -66,22 +56,9 @@ module occ_lane_sequencer
   logic stream_last;
   logic slot_last;
 
-  logic tag_write_q;
-  logic [1:0] tag_buffer_q;
-  logic [SLOT_BITS-1:0] tag_slot_q;
-  logic line_write_q;
-  logic [1:0] line_buffer_q;
-  logic [SLOT_BITS-1:0] line_slot_q;
-
   logic stream_delay_q;
   logic pixel_valid_q;
   logic first_q;
-  logic row_start_q;
-  logic [COLUMN_BITS-1:0] column_q;
-  logic [1:0] position_q;
-  logic [1:0] top_q;
-  logic [1:0] middle_q;
-  logic column_last;
 
   logic window_valid_q;
   logic window_first_q;
@@ -96,11 +73,11 @@ module occ_lane_sequencer
   assign priming = start_q | prime_q;
   assign row_begin = phase_q == '0;
   assign row_end = phase_q == PHASE_LAST;
-  assign stream_read = stream_q & (row_begin | ((slot_q != '0) & (gap_q == 2'd0)));
+  assign stream_read = stream_q & (row_begin | (!slot_q[0] & (gap_q == 2'd0)));
   assign read_now = priming | stream_read;
   assign prime_last = priming & (index_q == PRIME_LAST);
   assign stream_last = stream_q & row_end & (row_q == 4'd15);
-  assign slot_last = slot_q == SLOT_LAST;
+  assign slot_last = slot_q[ROW_WORDS-1];
 
   assign read_enable = read_now;
   assign read_addr = {read_half_q, index_q};
@@ -124,8 +101,8 @@ module occ_lane_sequencer
       prime_q <= 1'b0;
       stream_q <= 1'b0;
       index_q <= '0;
-      slot_q <= '0;
-      buffer_q <= 2'd0;
+      slot_q <= ROW_WORDS'(1);
+      buffer_q <= 3'b001;
       phase_q <= '0;
       row_q <= 4'd0;
       gap_q <= 2'd0;
@@ -134,8 +111,8 @@ module occ_lane_sequencer
       prime_q <= 1'b0;
       stream_q <= 1'b0;
       index_q <= '0;
-      slot_q <= '0;
-      buffer_q <= 2'd0;
+      slot_q <= ROW_WORDS'(1);
+      buffer_q <= 3'b001;
       phase_q <= '0;
       row_q <= 4'd0;
       gap_q <= 2'd0;
@@ -151,11 +128,11 @@ module occ_lane_sequencer
       end
 
       if (read_now) begin
-        slot_q <= slot_last ? '0 : slot_q + 1'b1;
+        slot_q <= {slot_q[ROW_WORDS-2:0], slot_q[ROW_WORDS-1]};
       end
 
       if (read_now & slot_last) begin
-        buffer_q <= (buffer_q == 2'd2) ? 2'd0 : buffer_q + 2'd1;
+        buffer_q <= {buffer_q[1:0], buffer_q[2]};
       end
 
       if (stream_q) begin
@@ -177,35 +154,11 @@ module occ_lane_sequencer
 
   assign clock_request = priming | stream_q | (drain_q != 3'd0);
 
-  // Line register tags, aligned with the read register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_write_q <= 1'b0;
-      tag_buffer_q <= 2'd0;
-      tag_slot_q <= '0;
-      line_write_q <= 1'b0;
-      line_buffer_q <= 2'd0;
-      line_slot_q <= '0;
-    end else if (mem_hold) begin
-      tag_write_q <= 1'b0;
-      line_write_q <= 1'b0;
-    end else begin
-      tag_write_q <= read_now;
-      tag_buffer_q <= buffer_q;
-      tag_slot_q <= slot_q;
-      line_write_q <= tag_write_q;
-      line_buffer_q <= tag_buffer_q;
-      line_slot_q <= tag_slot_q;
-    end
-  end
+  // Word destination, one-hot, empty when no word is read
+  assign read_buffer = buffer_q & {3{read_now & !mem_hold}};
+  assign read_slot = slot_q;
 
-  assign line_write = line_write_q;
-  assign line_buffer = line_buffer_q;
-  assign line_slot = line_slot_q;
-
-  // Pixel counters, held at the first pixel between blocks
-  assign column_last = column_q == COLUMN_LAST;
-
+  // Pixel valid and first mark
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_delay_q <= 1'b0;
@@ -219,41 +172,15 @@ module occ_lane_sequencer
     end
   end
 
+  assign pixel_valid_next = stream_delay_q & !mem_hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_q <= 1'b1;
-      row_start_q <= 1'b1;
-      column_q <= COLUMN_FIRST;
-      position_q <= 2'd2;
-      top_q <= 2'd0;
-      middle_q <= 2'd1;
-    end else if (!pixel_valid_q) begin
-      first_q <= 1'b1;
-      row_start_q <= 1'b1;
-      column_q <= COLUMN_FIRST;
-      position_q <= 2'd2;
-      top_q <= 2'd0;
-      middle_q <= 2'd1;
     end else begin
-      first_q <= 1'b0;
-      row_start_q <= column_last;
-      if (column_last) begin
-        column_q <= COLUMN_FIRST;
-        position_q <= 2'd2;
-        top_q <= middle_q;
-        middle_q <= (middle_q == 2'd2) ? 2'd0 : middle_q + 2'd1;
-      end else begin
-        column_q <= column_q + 1'b1;
-        position_q <= (position_q == 2'd2) ? 2'd0 : position_q + 2'd1;
-      end
+      first_q <= !pixel_valid_q;
     end
   end
-
-  assign row_start = row_start_q;
-  assign column = column_q;
-  assign position = position_q;
-  assign top_buffer = top_q;
-  assign middle_buffer = middle_q;
 
   // Valid and first marks along the datapath
   always_ff @(posedge clk or negedge rst_n) begin
