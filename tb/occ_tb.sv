@@ -1,0 +1,1981 @@
+// Self-checking testbench of occ_top
+module occ_tb;
+
+  // Geometry and schedule
+  localparam int W = 32;
+  localparam int K = 12;
+  localparam int WORDS = 18 * K;
+  localparam int PIXELS = 16 * W;
+  localparam int BLOCK_PERIOD = 539;
+  localparam int START_TO_LABEL = 35;
+  localparam int BEAT_TO_START = 3;
+  localparam int LIST_TO_START = 3;
+  localparam int LIST_LEN = 510;
+  localparam int BLOCKS_PER_ROW = 60;
+  localparam int BLOCK_ROWS = 34;
+  localparam int THRESHOLD_LAG = 32;
+  localparam logic [13:0] T_DEFAULT = 14'd1024;
+  localparam logic [31:0] REGISTER_ID = 32'h4F43_4301;
+  localparam logic [31:0] IDCODE = 32'h10CC_0001;
+  localparam real CORE_MHZ = 115.0;
+
+  // Register indexes
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_THRESH0 = 8'h01;
+  localparam logic [7:0] REG_COMMIT = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h05;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Load orders and start checks
+  localparam int ORDER_NORMAL = 0;
+  localparam int ORDER_RANDOM = 1;
+  localparam int START_SLACK = 24;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic load_valid = 1'b0;
+  wire load_ready;
+  logic [255:0] load_data = '0;
+  logic [55:0] load_tag = '0;
+  logic cand_valid = 1'b0;
+  wire cand_ready;
+  logic [63:0] cand_data = '0;
+  logic cand_first = 1'b0;
+  logic host_clk = 1'b0;
+  logic host_rst_n = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire label_valid;
+  wire [15:0] label_data;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic trst_n = 1'b0;
+  wire tdo;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+
+  occ_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .load_valid(load_valid),
+    .load_ready(load_ready),
+    .load_data(load_data),
+    .load_tag(load_tag),
+    .cand_valid(cand_valid),
+    .cand_ready(cand_ready),
+    .cand_data(cand_data),
+    .cand_first(cand_first),
+    .host_clk(host_clk),
+    .host_rst_n(host_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .label_valid(label_valid),
+    .label_data(label_data),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // Clocks
+  real core_period = 8.695;
+  real core_high = 4.347;
+  real core_low = 4.348;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.695;
+    core_high = $itor($rtoi(core_period * 500.0)) / 1000.0;
+    core_low = core_period - core_high;
+    forever begin
+      #(core_low) core_clk = 1'b1;
+      #(core_high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever #20 host_clk = ~host_clk;
+  end
+
+  initial begin
+    #17;
+    forever #50 tck = ~tck;
+  end
+
+  // Core cycle count: at a rising edge it holds the number of the cycle that the edge ends
+  longint cycle = 0;
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Errors
+  int errors = 0;
+  int printed = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    if (printed < 60) begin
+      printed++;
+      $display("[%0d] ERROR: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Random numbers (xorshift), independent of $urandom
+  longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[63:32];
+  endfunction
+
+  function automatic int urange(int n);
+    return int'(rand32() % n);
+  endfunction
+
+  // Block contents: window words per (lane, field) SRAM and the errors they give
+  localparam int SLOTS = 24;
+  logic [31:0] window_mem [SLOTS][16][WORDS];
+  logic [13:0] error_mem [SLOTS][PIXELS][4][3];
+  int slot_next = 0;
+
+  function automatic int pixel_of(int slot, int sram, int row, int column);
+    logic [31:0] word;
+    word = window_mem[slot][sram][row * K + column / 3];
+    return int'((word >> (10 * (column % 3))) & 32'h3FF);
+  endfunction
+
+  // Loops run over whole pixel and word indexes because Verilator unrolls short constant loops
+  function automatic void compute_errors(int slot);
+    int total;
+    int a;
+    int b;
+    int x;
+    int y;
+    for (int i = 0; i < PIXELS; i++) begin
+      x = i % W;
+      y = i / W;
+      for (int lane = 0; lane < 4; lane++)
+        for (int pair = 0; pair < 3; pair++) begin
+          total = 0;
+          for (int r = 0; r < 3; r++)
+            for (int c = 0; c < 3; c++) begin
+              a = pixel_of(slot, 4 * lane + pair, y + r, x + c);
+              b = pixel_of(slot, 4 * lane + pair + 1, y + r, x + c);
+              total += (a > b) ? a - b : b - a;
+            end
+          error_mem[slot][i][lane][pair] = 14'(total);
+        end
+    end
+  endfunction
+
+  // Noise amplitude of a field in a region that aims at a class
+  function automatic int amplitude(int aim, int field);
+    int near;
+    int far;
+    near = urange(61);
+    far = 180 + urange(421);
+    case (aim)
+      0: return (field < 3) ? near : urange(601);
+      1: return (field < 2) ? near : (field == 2) ? far : urange(601);
+      2: return (field == 0) ? far : near;
+      3: return far;
+      default: return 80 + urange(91);
+    endcase
+  endfunction
+
+  function automatic void make_content(int slot);
+    int aim [3][4];
+    int noise [4][3][4];
+    int base [18][34];
+    int scale;
+    int value;
+    int column;
+    int r;
+    int k;
+    logic [31:0] word;
+    for (int rr = 0; rr < 3; rr++)
+      for (int cc = 0; cc < 4; cc++)
+        aim[rr][cc] = urange(5);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane > 0 && urange(5) == 0) begin
+        for (int f = 0; f < 4; f++)
+          for (int i = 0; i < WORDS; i++)
+            window_mem[slot][4 * lane + f][i] = window_mem[slot][4 * lane - 4 + f][i];
+      end else begin
+        case (urange(6))
+          0: scale = 50;
+          1: scale = 80;
+          2: scale = 140;
+          3: scale = 200;
+          default: scale = 100;
+        endcase
+        for (int rr = 0; rr < 3; rr++)
+          for (int cc = 0; cc < 4; cc++)
+            for (int f = 0; f < 4; f++)
+              noise[f][rr][cc] = amplitude(aim[rr][cc], f) * scale / 100;
+        for (int i = 0; i < 18 * 34; i++)
+          base[i / 34][i % 34] = 100 + urange(824);
+        for (int f = 0; f < 4; f++)
+          for (int i = 0; i < WORDS; i++) begin
+            r = i / K;
+            k = i % K;
+            word = '0;
+            for (int part = 0; part < 3; part++) begin
+              column = 3 * k + part;
+              if (column < W + 2) begin
+                value = noise[f][r / 6][column / 9];
+                value = base[r][column] + urange(2 * value + 1) - value;
+                if (value < 0)
+                  value = 0;
+                if (value > 1023)
+                  value = 1023;
+              end else begin
+                value = urange(1024);
+              end
+              word[10 * part +: 10] = 10'(value);
+            end
+            window_mem[slot][4 * lane + f][K * r + k] = word;
+          end
+      end
+    end
+    compute_errors(slot);
+  endfunction
+
+  // Every slot is filled once at start; blocks take them in turn
+  function automatic void make_all_content();
+    for (int slot = 0; slot < SLOTS; slot++)
+      make_content(slot);
+  endfunction
+
+  function automatic int new_content();
+    int slot;
+    slot = slot_next;
+    slot_next = (slot_next + 1) % SLOTS;
+    return slot;
+  endfunction
+
+  // Candidate lists
+  localparam int LISTS = 40;
+  logic [63:0] list_mem [LISTS][LIST_LEN];
+  int list_field [LISTS];
+  longint list_done [LISTS];
+  longint list_first_accept [LISTS];
+  int list_accepted [LISTS];
+  int list_next = 0;
+
+  function automatic int new_list(int field);
+    int id;
+    bit none;
+    logic [15:0] vector;
+    id = list_next;
+    list_next++;
+    list_field[id] = field;
+    list_done[id] = -1;
+    list_first_accept[id] = -1;
+    list_accepted[id] = 0;
+    for (int t = 0; t < LIST_LEN; t++) begin
+      none = (urange(20) == 0);
+      for (int c = 0; c < 4; c++) begin
+        vector = 16'(rand32());
+        vector[14] = none ? 1'b0 : (urange(10) < 8);
+        list_mem[id][t][16 * c +: 16] = vector;
+      end
+    end
+    return id;
+  endfunction
+
+  // Blocks
+  localparam int MAX_BLOCKS = 400;
+  int blk_slot [MAX_BLOCKS];
+  int blk_list [MAX_BLOCKS];
+  int blk_tile [MAX_BLOCKS];
+  int blk_field [MAX_BLOCKS];
+  int blk_position [MAX_BLOCKS];
+  bit blk_first [MAX_BLOCKS];
+  int blk_case [MAX_BLOCKS];
+  longint blk_done [MAX_BLOCKS];
+  bit blk_clean [MAX_BLOCKS];
+  longint blk_start [MAX_BLOCKS];
+  int block_next = 0;
+
+  function automatic int tile_of(int position);
+    int bx;
+    int by;
+    bx = position % BLOCKS_PER_ROW;
+    by = (position / BLOCKS_PER_ROW) % BLOCK_ROWS;
+    return (by / 2) * 30 + (bx * W) / 64;
+  endfunction
+
+  function automatic int new_block(int field, int position, int list, int slot = -1);
+    int id;
+    id = block_next;
+    block_next++;
+    blk_slot[id] = (slot < 0) ? new_content() : slot;
+    blk_field[id] = field;
+    blk_position[id] = position;
+    blk_first[id] = (position == 0);
+    blk_list[id] = list;
+    blk_tile[id] = tile_of(position);
+    blk_case[id] = -1;
+    blk_done[id] = -1;
+    blk_clean[id] = 1'b0;
+    blk_start[id] = -1;
+    return id;
+  endfunction
+
+  // Load stream: words are ordered first, then packed into beats
+  typedef struct {
+    logic [31:0] data;
+    logic [6:0] tag;
+    int block;
+    bit last;
+  } word_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [55:0] tag;
+    int completes;
+    bit clean;
+    int idle;
+    int after;
+    int mark;
+  } beat_t;
+
+  word_t word_q [$];
+  beat_t load_q [$];
+
+  function automatic void push_word(int id, int lane, int field, int index, bit field_start, bit last);
+    word_t w;
+    w.data = window_mem[blk_slot[id]][4 * lane + field][index];
+    w.data[31:30] = field_start ? 2'(blk_field[id]) : 2'b00;
+    w.tag = {1'b1, index == 0, field_start, 2'(lane), 2'(field)};
+    w.block = id;
+    w.last = last;
+    word_q.push_back(w);
+  endfunction
+
+  function automatic void add_words(int id, int order);
+    int pointer [16];
+    int previous;
+    int left;
+    int s;
+    if (order == ORDER_NORMAL) begin
+      for (int i = 0; i < WORDS; i++)
+        for (int half = 0; half < 2; half++)
+          for (int w = 0; w < 8; w++)
+            push_word(id, w / 2, 2 * half + w % 2, i, blk_first[id] && i == 0 && half == 0,
+                      i == WORDS - 1 && half == 1 && w == 7);
+    end else begin
+      for (int m = 0; m < 16; m++)
+        pointer[m] = 0;
+      previous = -1;
+      left = 16 * WORDS;
+      while (left > 0) begin
+        if (previous >= 0 && pointer[previous] < WORDS && urange(100) < 35) begin
+          s = previous;
+        end else begin
+          s = urange(16);
+          while (pointer[s] >= WORDS)
+            s = (s + 1) % 16;
+        end
+        push_word(id, s / 4, s % 4, pointer[s], 1'b0, left == 1);
+        pointer[s]++;
+        left--;
+        previous = s;
+      end
+    end
+  endfunction
+
+  beat_t pack_beat;
+  int pack_used;
+  int pack_block;
+  bit pack_mixed;
+  bit pack_repeat;
+  logic [15:0] pack_srams;
+  int pack_bubble;
+
+  function automatic beat_t empty_beat();
+    beat_t b;
+    b.data = '0;
+    b.tag = '0;
+    b.completes = -1;
+    b.clean = 1'b1;
+    b.idle = 0;
+    b.after = -1;
+    b.mark = -1;
+    return b;
+  endfunction
+
+  function automatic void pack_clear();
+    pack_beat = empty_beat();
+    pack_used = 0;
+    pack_block = -1;
+    pack_mixed = 1'b0;
+    pack_repeat = 1'b0;
+    pack_srams = '0;
+  endfunction
+
+  function automatic void load_idle(int cycles);
+    beat_t b;
+    b = empty_beat();
+    b.idle = cycles;
+    load_q.push_back(b);
+  endfunction
+
+  // Holds the loads until a given number of cycles after a block's start
+  function automatic void load_after_start(int id, int cycles);
+    beat_t b;
+    b = empty_beat();
+    b.after = id;
+    b.idle = cycles;
+    load_q.push_back(b);
+  endfunction
+
+  function automatic void pack_raw(logic [31:0] data, logic [6:0] tag, int block, bit last);
+    int sram;
+    pack_beat.data[32 * pack_used +: 32] = data;
+    pack_beat.tag[7 * pack_used +: 7] = tag;
+    if (tag[6]) begin
+      sram = 4 * int'(tag[3:2]) + int'(tag[1:0]);
+      if (pack_srams[sram])
+        pack_repeat = 1'b1;
+      pack_srams[sram] = 1'b1;
+      if (pack_block >= 0 && pack_block != block)
+        pack_mixed = 1'b1;
+      pack_block = block;
+    end
+    if (last)
+      pack_beat.completes = block;
+    pack_used++;
+  endfunction
+
+  function automatic void pack_flush();
+    if (pack_used == 0)
+      return;
+    while (pack_used < 8)
+      pack_raw(rand32(), {1'b0, 6'(rand32())}, -1, 1'b0);
+    pack_beat.clean = !pack_mixed && !pack_repeat;
+    load_q.push_back(pack_beat);
+    if (pack_bubble > 0 && urange(100) < pack_bubble)
+      load_idle(1 + urange(3));
+    pack_clear();
+  endfunction
+
+  function automatic void pack_put(logic [31:0] data, logic [6:0] tag, int block, bit last);
+    pack_raw(data, tag, block, last);
+    if (pack_used == 8)
+      pack_flush();
+  endfunction
+
+  // Packs the ordered words into beats, starting at a beat boundary; returns the first beat's index
+  function automatic int pack(int pad = 0, int invalid_pct = 0, int bubble_pct = 0);
+    int first;
+    word_t w;
+    first = load_q.size();
+    pack_clear();
+    pack_bubble = bubble_pct;
+    for (int p = 0; p < pad; p++)
+      pack_put(rand32(), {1'b0, 6'(rand32())}, -1, 1'b0);
+    while (word_q.size() > 0) begin
+      if (invalid_pct > 0 && urange(100) < invalid_pct) begin
+        pack_put(rand32(), {1'b0, 6'(rand32())}, -1, 1'b0);
+      end else begin
+        w = word_q.pop_front();
+        pack_put(w.data, w.tag, w.block, w.last);
+      end
+    end
+    pack_flush();
+    return first;
+  endfunction
+
+  function automatic int send_block(int id, int order = ORDER_NORMAL, int pad = 0, int invalid_pct = 0,
+                                    int bubble_pct = 0);
+    add_words(id, order);
+    return pack(pad, invalid_pct, bubble_pct);
+  endfunction
+
+  // Load driver
+  beat_t load_beat;
+  bit load_have = 1'b0;
+  int load_wait = 0;
+  longint mark_cycle [64];
+  longint load_stalls = 0;
+  longint beats_accepted = 0;
+
+  initial
+    for (int m = 0; m < 64; m++)
+      mark_cycle[m] = -1;
+
+  bit trace_beats = 1'b0;
+
+  function automatic string beat_text(beat_t b);
+    string text;
+    text = "";
+    for (int w = 0; w < 8; w++)
+      if (b.tag[7 * w + 6])
+        text = {text, $sformatf(" %0d.%0d%s", b.tag[7 * w + 2 +: 2], b.tag[7 * w +: 2],
+                                b.tag[7 * w + 5] ? "s" : "")};
+      else
+        text = {text, " -"};
+    return text;
+  endfunction
+
+  longint dirty_cycle = -100;
+
+  always @(posedge core_clk) begin
+    if (load_valid && load_ready) begin
+      beats_accepted++;
+      if (trace_beats)
+        $display("[%0d] beat%s%s", cycle, beat_text(load_beat),
+                 load_beat.completes >= 0 ? $sformatf(" completes block %0d", load_beat.completes) : "");
+      // Words of an earlier beat may still wait, and those of the completing beat then wait behind them
+      if (load_beat.completes >= 0) begin
+        blk_done[load_beat.completes] = cycle;
+        blk_clean[load_beat.completes] = load_beat.clean && cycle - dirty_cycle > 16;
+      end
+      if (!load_beat.clean)
+        dirty_cycle = cycle;
+      if (load_beat.mark >= 0)
+        mark_cycle[load_beat.mark] = cycle;
+      load_have = 1'b0;
+    end else if (load_valid) begin
+      load_stalls++;
+    end
+    if (!load_have) begin
+      if (load_wait > 0) begin
+        load_wait--;
+      end else if (load_q.size() > 0) begin
+        if (load_q[0].after >= 0) begin
+          if (blk_start[load_q[0].after] >= 0 && cycle >= blk_start[load_q[0].after] + load_q[0].idle)
+            void'(load_q.pop_front());
+        end else if (load_q[0].idle > 0) begin
+          load_wait = load_q[0].idle - 1;
+          void'(load_q.pop_front());
+        end else begin
+          load_beat = load_q.pop_front();
+          load_have = 1'b1;
+        end
+      end
+    end
+    load_valid <= load_have;
+    if (load_have) begin
+      load_data <= load_beat.data;
+      load_tag <= load_beat.tag;
+    end else begin
+      load_data <= {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+      load_tag <= {rand32(), rand32()};
+    end
+  end
+
+  // Candidate stream
+  typedef struct {
+    logic [63:0] data;
+    bit first;
+    int list;
+    bit last;
+    int wait_block;
+  } entry_t;
+
+  entry_t cand_q [$];
+  entry_t cand_entry;
+  bit cand_have = 1'b0;
+
+  function automatic void send_list(int id, int count = LIST_LEN, int extra = 0);
+    entry_t e;
+    for (int i = 0; i < count; i++) begin
+      e.data = list_mem[id][i];
+      if (i == 0) begin
+        e.data[31] = list_field[id][1];
+        e.data[15] = list_field[id][0];
+      end
+      e.first = (i == 0);
+      e.list = id;
+      e.last = (i == LIST_LEN - 1);
+      e.wait_block = -1;
+      cand_q.push_back(e);
+    end
+    send_junk(extra);
+  endfunction
+
+  // Entries without cand_first
+  function automatic void send_junk(int count);
+    entry_t e;
+    for (int i = 0; i < count; i++) begin
+      e.data = {rand32(), rand32()};
+      e.first = 1'b0;
+      e.list = -1;
+      e.last = 1'b0;
+      e.wait_block = -1;
+      cand_q.push_back(e);
+    end
+  endfunction
+
+  // Holds the candidate stream deadline a block has started
+  function automatic void cand_wait_start(int id);
+    entry_t e;
+    e.data = '0;
+    e.first = 1'b0;
+    e.list = -1;
+    e.last = 1'b0;
+    e.wait_block = id;
+    cand_q.push_back(e);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (cand_valid && cand_ready) begin
+      if (trace_beats && (cand_entry.first || cand_entry.last || cand_entry.list < 0))
+        $display("[%0d] entry of list %0d (first %0d, last %0d)", cycle, cand_entry.list, cand_entry.first,
+                 cand_entry.last);
+      if (cand_entry.list >= 0) begin
+        list_accepted[cand_entry.list]++;
+        if (cand_entry.first)
+          list_first_accept[cand_entry.list] = cycle;
+        if (cand_entry.last)
+          list_done[cand_entry.list] = cycle;
+      end
+      cand_have = 1'b0;
+    end
+    if (!cand_have && cand_q.size() > 0) begin
+      if (cand_q[0].wait_block >= 0) begin
+        if (blk_start[cand_q[0].wait_block] >= 0)
+          void'(cand_q.pop_front());
+      end else begin
+        cand_entry = cand_q.pop_front();
+        cand_have = 1'b1;
+      end
+    end
+    cand_valid <= cand_have;
+    cand_data <= cand_have ? cand_entry.data : {rand32(), rand32()};
+    cand_first <= cand_have ? cand_entry.first : 1'(rand32());
+  end
+
+  // Threshold sets: a set is certain for starts at or after hi, and possible from lo
+  typedef struct {
+    longint lo;
+    longint hi;
+    logic [2:0][13:0] set;
+  } threshold_event_t;
+
+  threshold_event_t threshold_q [$];
+  logic [2:0][13:0] staged = {T_DEFAULT, T_DEFAULT, T_DEFAULT};
+
+  function automatic void threshold_event(longint lo, longint hi, logic [2:0][13:0] set);
+    threshold_event_t e;
+    e.lo = lo;
+    e.hi = hi;
+    e.set = set;
+    threshold_q.push_back(e);
+  endfunction
+
+  // Expected label of one pixel
+  function automatic logic [15:0] expect_label(int slot, int pixel, logic [63:0] entry, logic [2:0][13:0] limit);
+    logic [13:0] lowest [3];
+    int winner [3];
+    bit found [3];
+    bit good [3];
+    logic [13:0] e;
+    logic [1:0] label_class;
+    int lane;
+    logic [15:0] vector;
+    for (int p = 0; p < 3; p++) begin
+      lowest[p] = '1;
+      winner[p] = 0;
+      found[p] = 1'b0;
+      for (int c = 0; c < 4; c++)
+        if (entry[16 * c + 14]) begin
+          e = error_mem[slot][pixel][c][p];
+          if (!found[p] || e < lowest[p]) begin
+            lowest[p] = e;
+            winner[p] = c;
+            found[p] = 1'b1;
+          end
+        end
+      good[p] = found[p] && lowest[p] <= limit[p];
+    end
+    lane = -1;
+    if (good[0] && good[1]) begin
+      label_class = 2'd0;
+      lane = winner[1];
+    end else if (good[0]) begin
+      label_class = 2'd1;
+      lane = winner[0];
+    end else if (good[1] && good[2]) begin
+      label_class = 2'd2;
+      lane = winner[1];
+    end else begin
+      label_class = 2'd3;
+    end
+    if (lane < 0)
+      return {label_class, 14'd0};
+    vector = entry[16 * lane +: 16];
+    return {label_class, vector[7:0], vector[13:8]};
+  endfunction
+
+  // Cases from the Python model
+  logic [31:0] case_config [5];
+  logic [31:0] case_words [3 * 16 * WORDS];
+  logic [63:0] case_list [LIST_LEN];
+  logic [15:0] case_labels [3 * PIXELS];
+
+  // Scoreboard: blocks are expected in start order, each with 16W labels in consecutive cycles
+  int expect_q [$];
+  int active = -1;
+  int active_pixel = 0;
+  int active_errors = 0;
+  longint active_last = 0;
+  logic [63:0] active_entry;
+  logic [2:0][13:0] option [4];
+  int options = 1;
+  bit [3:0] option_ok = 4'b0001;
+  longint previous_start = 0;
+  bit previous_valid = 1'b0;
+  longint labels_seen = 0;
+  longint labels_unexpected = 0;
+  longint class_count [4] = '{0, 0, 0, 0};
+  int blocks_checked = 0;
+  int starts_since_reset = 0;
+  int fields_since_reset = 0;
+  bit verbose = 1'b1;
+
+  function automatic void expect_block(int id);
+    expect_q.push_back(id);
+  endfunction
+
+  function automatic void scoreboard_flush();
+    expect_q.delete();
+    active = -1;
+    previous_valid = 1'b0;
+    starts_since_reset = 0;
+    fields_since_reset = 0;
+  endfunction
+
+  function automatic void begin_block(int id, longint t);
+    longint s;
+    longint a;
+    longint low;
+    longint c;
+    bit exact;
+    string limit;
+    string newer;
+    s = t - START_TO_LABEL;
+    blk_start[id] = s;
+    starts_since_reset++;
+    if (blk_first[id])
+      fields_since_reset++;
+    a = blk_done[id];
+    limit = "beat";
+    if (a < 0) begin
+      fail($sformatf("block %0d labelled from cycle %0d before its last beat was accepted", id, t));
+      low = s;
+    end else begin
+      low = a + BEAT_TO_START;
+      if (previous_valid && previous_start + BLOCK_PERIOD > low) begin
+        low = previous_start + BLOCK_PERIOD;
+        limit = "period";
+      end
+      if (blk_first[id]) begin
+        c = list_done[blk_list[id]];
+        if (c < 0) begin
+          fail($sformatf("block %0d (first of field %0d) started in cycle %0d without its complete list",
+                         id, blk_field[id], s));
+        end else if (c + LIST_TO_START > low) begin
+          low = c + LIST_TO_START;
+          limit = "list";
+        end
+      end
+      exact = blk_clean[id] || low > a + BEAT_TO_START + 10;
+      if (exact && s != low)
+        fail($sformatf("block %0d: first label in cycle %0d, expected %0d (%s; last beat %0d, previous start %0d)",
+                       id, t, low + START_TO_LABEL, limit, a, previous_valid ? previous_start : -1));
+      if (!exact && (s < low || s > low + START_SLACK))
+        fail($sformatf("block %0d: first label in cycle %0d, expected %0d to %0d (%s; last beat %0d)",
+                       id, t, low + START_TO_LABEL, low + START_TO_LABEL + START_SLACK, limit, a));
+    end
+    if (previous_valid && s < previous_start + BLOCK_PERIOD)
+      fail($sformatf("block %0d started %0d cycles after the previous block", id, s - previous_start));
+
+    // Threshold sets that may apply
+    option[0] = {T_DEFAULT, T_DEFAULT, T_DEFAULT};
+    foreach (threshold_q[i])
+      if (s >= threshold_q[i].hi)
+        option[0] = threshold_q[i].set;
+    options = 1;
+    foreach (threshold_q[i])
+      if (s >= threshold_q[i].lo && s < threshold_q[i].hi && options < 4) begin
+        option[options] = threshold_q[i].set;
+        options++;
+      end
+    option_ok = 4'((1 << options) - 1);
+    newer = (options > 1) ? " or a newer set" : "";
+    active_entry = list_mem[blk_list[id]][blk_tile[id]];
+    if (verbose)
+      note($sformatf("block %0d field %0d position %0d tile %0d starts %0d (%s; gap %0d) thresholds %0d/%0d/%0d%s",
+                     id, blk_field[id], blk_position[id], blk_tile[id], s, limit,
+                     previous_valid ? s - previous_start : 0,
+                     option[0][0], option[0][1], option[0][2], newer));
+    previous_start = s;
+    previous_valid = 1'b1;
+  endfunction
+
+  function automatic void check_label(logic [15:0] got);
+    logic [15:0] want [4];
+    bit [3:0] match;
+    int slot;
+    int id;
+    id = active;
+    slot = blk_slot[id];
+    match = '0;
+    for (int o = 0; o < options; o++) begin
+      want[o] = expect_label(slot, active_pixel, active_entry, option[o]);
+      if (option_ok[o] && want[o] == got)
+        match[o] = 1'b1;
+    end
+    if (blk_case[id] >= 0) begin
+      if (want[0] != case_labels[blk_case[id] + active_pixel])
+        fail($sformatf("models disagree at block %0d pixel %0d: bench %h, Python %h", id, active_pixel, want[0],
+                       case_labels[blk_case[id] + active_pixel]));
+      match = (got == case_labels[blk_case[id] + active_pixel]) ? 4'b0001 : 4'b0000;
+      want[0] = case_labels[blk_case[id] + active_pixel];
+    end
+    if (match != 0) begin
+      option_ok = match;
+    end else begin
+      active_errors++;
+      if (active_errors <= 4)
+        fail($sformatf("block %0d pixel %0d (x %0d, y %0d): label %h, expected %h", id, active_pixel,
+                       active_pixel % W, active_pixel / W, got, want[0]));
+      else
+        errors++;
+    end
+    class_count[got[15:14]]++;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (label_valid) begin
+      labels_seen++;
+      if (active < 0) begin
+        if (expect_q.size() == 0) begin
+          labels_unexpected++;
+          if (labels_unexpected <= 3)
+            fail($sformatf("unexpected label %h", label_data));
+          else
+            errors++;
+        end else begin
+          active = expect_q.pop_front();
+          active_pixel = 0;
+          active_errors = 0;
+          begin_block(active, cycle);
+        end
+      end
+      if (active >= 0) begin
+        check_label(label_data);
+        active_pixel++;
+        active_last = cycle;
+        if (active_pixel == PIXELS) begin
+          blocks_checked++;
+          active = -1;
+        end
+      end
+    end else if (active >= 0) begin
+      fail($sformatf("block %0d: label_valid low at pixel %0d", active, active_pixel));
+      active = -1;
+    end
+  end
+
+  // Reset and MBIST quiet checks
+  bit mbist_quiet = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (load_ready)
+        fail("load_ready high during core reset");
+      if (cand_ready)
+        fail("cand_ready high during core reset");
+      if (label_valid)
+        fail("label_valid high during core reset");
+    end
+    if (mbist_quiet) begin
+      if (load_ready)
+        fail("load_ready high during MBIST");
+      if (cand_ready)
+        fail("cand_ready high during MBIST");
+      if (label_valid)
+        fail("label_valid high during MBIST");
+    end
+  end
+
+  // Register port protocol checks
+  bit ack_before = 1'b0;
+  int acks = 0;
+
+  always @(posedge host_clk) begin
+    if (reg_ack) begin
+      acks++;
+      if (!host_rst_n)
+        fail("reg_ack high during host reset");
+      if (ack_before)
+        fail("reg_ack high in two consecutive cycles");
+      if (!reg_req)
+        fail("reg_ack without a request");
+    end
+    ack_before = reg_ack;
+  end
+
+  // Register port driver: one process serves queued accesses, so a batch can run back to back
+  typedef struct {
+    bit we;
+    logic [7:0] addr;
+    logic [31:0] wdata;
+    bit now;
+  } reg_request_t;
+
+  reg_request_t reg_q [$];
+  int reg_issued = 0;
+  int reg_served = 0;
+  logic [31:0] reg_result [int];
+  longint reg_ack_cycle [int];
+  longint reg_request_cycle [int];
+  longint last_ack_cycle = 0;
+  longint last_request_cycle = 0;
+
+  // Inputs change on the falling edge: Verilator lets a resumed process's nonblocking writes reach
+  // logic that samples on the same rising edge.
+  initial begin : register_server
+    reg_request_t r;
+    int waited;
+    forever begin
+      while (reg_issued == reg_served)
+        @(reg_issued);
+      r = reg_q.pop_front();
+      if (!r.now)
+        @(posedge host_clk);
+      @(negedge host_clk);
+      reg_req = 1'b1;
+      reg_we = r.we;
+      reg_addr = r.addr;
+      reg_wdata = r.wdata;
+      waited = 0;
+      do begin
+        @(posedge host_clk);
+        waited++;
+      end while (!reg_ack && waited < 400);
+      if (!reg_ack)
+        fail($sformatf("no reg_ack for %s of register %h", r.we ? "write" : "read", r.addr));
+      reg_result[reg_served] = reg_rdata;
+      reg_ack_cycle[reg_served] = cycle;
+      reg_served++;
+
+      // A request that follows at once keeps reg_req high
+      #1;
+      if (reg_issued == reg_served || !reg_q[0].now) begin
+        @(negedge host_clk);
+        reg_req = 1'b0;
+        reg_we = 1'(rand32());
+        reg_addr = 8'(rand32());
+        reg_wdata = rand32();
+      end
+    end
+  end
+
+  // Queues an access; now asks for it in the cycle right after the previous ack
+  function automatic int reg_push(bit we, logic [7:0] addr, logic [31:0] wdata, bit now = 1'b0);
+    reg_request_t r;
+    r.we = we;
+    r.addr = addr;
+    r.wdata = wdata;
+    r.now = now;
+    reg_q.push_back(r);
+    reg_request_cycle[reg_issued] = cycle;
+    if (we && addr >= REG_THRESH0 && addr < REG_COMMIT)
+      staged[addr - REG_THRESH0] = wdata[13:0];
+    reg_issued++;
+    return reg_issued - 1;
+  endfunction
+
+  task automatic reg_wait(input int ticket, output logic [31:0] rdata);
+    while (reg_served <= ticket)
+      @(reg_served);
+    rdata = reg_result[ticket];
+    last_ack_cycle = reg_ack_cycle[ticket];
+    last_request_cycle = reg_request_cycle[ticket];
+  endtask
+
+  function automatic void reg_check(int ticket, logic [31:0] mask, logic [31:0] value);
+    logic [31:0] data;
+    data = reg_result[ticket];
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register access %0d reads %h, expected %h under mask %h", ticket, data, value, mask));
+  endfunction
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] wdata, input bit now = 1'b0);
+    logic [31:0] unused;
+    reg_wait(reg_push(1'b1, addr, wdata, now), unused);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input bit now = 1'b0);
+    logic [31:0] data;
+    int ticket;
+    ticket = reg_push(1'b0, addr, 32'h0, now);
+    reg_wait(ticket, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, value, mask));
+  endtask
+
+  // Writes three thresholds and commits them; the set is certain 32 core cycles after the COMMIT's ack
+  longint commit_latency = 60;
+
+  task automatic commit_staged(input bit now = 1'b0);
+    logic [31:0] unused;
+    reg_wait(reg_push(1'b1, REG_COMMIT, rand32(), now), unused);
+    commit_latency = last_ack_cycle - last_request_cycle;
+    threshold_event(last_ack_cycle - 2, last_ack_cycle + THRESHOLD_LAG, staged);
+    note($sformatf("thresholds %0d/%0d/%0d committed, ack in cycle %0d", staged[0], staged[1], staged[2],
+                   last_ack_cycle));
+  endtask
+
+  task automatic commit(input int t0, input int t1, input int t2, input bit now = 1'b0);
+    void'(reg_push(1'b1, REG_THRESH0, t0, now));
+    void'(reg_push(1'b1, REG_THRESH0 + 1, t1, 1'b1));
+    void'(reg_push(1'b1, REG_THRESH0 + 2, t2, 1'b1));
+    commit_staged(1'b1);
+  endtask
+
+  // STATUS after its lag of up to 16 host cycles
+  task automatic expect_status(input int list_long, input int list_short, input int dropped, input int mbist_on,
+                               input bit counts);
+    logic [31:0] status;
+    repeat (24) @(posedge host_clk);
+    reg_wait(reg_push(1'b0, REG_STATUS, 32'h0), status);
+    note($sformatf("STATUS %h", status));
+    if (list_long >= 0 && status[0] != list_long[0])
+      fail($sformatf("STATUS list_long %0d, expected %0d", status[0], list_long));
+    if (list_short >= 0 && status[1] != list_short[0])
+      fail($sformatf("STATUS list_short %0d, expected %0d", status[1], list_short));
+    if (dropped >= 0 && status[2] != dropped[0])
+      fail($sformatf("STATUS field_dropped %0d, expected %0d", status[2], dropped));
+    if (mbist_on >= 0 && status[3] != mbist_on[0])
+      fail($sformatf("STATUS mbist_on %0d, expected %0d", status[3], mbist_on));
+    if (counts) begin
+      if (status[15:8] != 8'(fields_since_reset))
+        fail($sformatf("STATUS fields started %0d, expected %0d", status[15:8], fields_since_reset));
+      if (status[31:16] != 16'(starts_since_reset))
+        fail($sformatf("STATUS blocks started %0d, expected %0d", status[31:16], starts_since_reset));
+    end
+  endtask
+
+  // TAP driver: one process runs queued scans; TMS and TDI change on the falling edge, TDO is sampled
+  // on the rising edge. Every scan starts and ends in Run-Test/Idle.
+  localparam int TAP_IR = 0;
+  localparam int TAP_DR = 1;
+  localparam int TAP_TRST = 2;
+  localparam int TAP_TMS_RESET = 3;
+
+  typedef struct {
+    int kind;
+    int length;
+    logic [127:0] din;
+    bit pause;
+  } tap_request_t;
+
+  tap_request_t tap_q [$];
+  int tap_issued = 0;
+  int tap_served = 0;
+  logic [127:0] tap_result;
+
+  task automatic tap_step(input bit mode, input bit data, output bit out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  initial begin : tap_server
+    tap_request_t r;
+    bit out;
+    int length;
+    logic [127:0] dout;
+    forever begin
+      while (tap_issued == tap_served)
+        @(tap_issued);
+      r = tap_q.pop_front();
+      dout = '0;
+      if (r.kind == TAP_TRST) begin
+        // Released in the low phase, so that the next rising edge already moves to Run-Test/Idle
+        @(negedge tck);
+        tms = 1'b1;
+        trst_n = 1'b0;
+        @(negedge tck);
+        tms = 1'b0;
+        #20;
+        trst_n = 1'b1;
+        @(posedge tck);
+      end else if (r.kind == TAP_TMS_RESET) begin
+        for (int i = 0; i < 6; i++)
+          tap_step(i < 5, 1'b0, out);
+      end else begin
+        // Select-DR (and Select-IR), Capture, Shift
+        length = (r.kind == TAP_IR) ? 4 : 3;
+        for (int i = 0; i < length; i++)
+          tap_step(i <= length - 3, 1'b0, out);
+        // A paused scan goes through Exit1, Pause, Exit2 and back to Shift half way
+        for (int i = 0; i < r.length; i++) begin
+          tap_step(i == r.length - 1 || (r.pause && i == r.length / 2 - 1), r.din[i], out);
+          dout[i] = out;
+          if (r.pause && i == r.length / 2 - 1) begin
+            tap_step(1'b0, 1'b0, out);
+            tap_step(1'b0, 1'b0, out);
+            tap_step(1'b1, 1'b0, out);
+            tap_step(1'b0, 1'b0, out);
+          end
+        end
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        if (r.kind == TAP_IR && dout[3:0] != 4'b0101)
+          fail($sformatf("IR captured %b, expected 0101", dout[3:0]));
+      end
+      tap_result = dout;
+      tap_served++;
+    end
+  end
+
+  task automatic tap_run(input int kind, input int length, input logic [127:0] din, output logic [127:0] dout,
+                        input bit pause = 1'b0);
+    tap_request_t r;
+    int ticket;
+    r.kind = kind;
+    r.length = length;
+    r.din = din;
+    r.pause = pause;
+    tap_q.push_back(r);
+    ticket = tap_issued;
+    tap_issued++;
+    while (tap_served <= ticket)
+      @(tap_served);
+    dout = tap_result;
+  endtask
+
+  task automatic tap_trst();
+    logic [127:0] unused;
+    tap_run(TAP_TRST, 0, '0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic [127:0] unused;
+    tap_run(TAP_TMS_RESET, 0, '0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] ir, input bit pause = 1'b0);
+    logic [127:0] unused;
+    tap_run(TAP_IR, 4, {124'h0, ir}, unused, pause);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [127:0] din, output logic [127:0] dout, input bit pause = 1'b0);
+    tap_run(TAP_DR, length, din, dout, pause);
+  endtask
+
+  task automatic expect_idcode(input string when, input bit pause = 1'b0);
+    logic [127:0] dout;
+    tap_dr(32, 128'h0, dout, pause);
+    if (dout[31:0] != IDCODE)
+      fail($sformatf("IDCODE %h %s, expected %h", dout[31:0], when, IDCODE));
+    else
+      note($sformatf("IDCODE %h %s", dout[31:0], when));
+  endtask
+
+  task automatic expect_bypass(input string what, input bit pause = 1'b0);
+    logic [127:0] din;
+    logic [127:0] dout;
+    din = {96'h0, rand32()};
+    tap_dr(33, din, dout, pause);
+    if (dout[0] != 1'b0 || dout[32:1] != din[31:0])
+      fail($sformatf("%s: %h shifted out %h, expected a one-bit bypass", what, din[31:0], dout[32:0]));
+  endtask
+
+  // MBIST_CTRL write; returns the captured control bits
+  task automatic mbist_control(input bit enable, input bit start, output logic [1:0] captured);
+    logic [127:0] dout;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(2, {126'h0, start, enable}, dout);
+    captured = dout[1:0];
+  endtask
+
+  task automatic mbist_status(output logic [64:0] status, input bit pause = 1'b0);
+    logic [127:0] dout;
+    tap_dr(65, 128'h0, dout, pause);
+    status = dout[64:0];
+  endtask
+
+  function automatic logic [4:0] done_bits(logic [64:0] status);
+    logic [4:0] done;
+    for (int j = 0; j < 5; j++)
+      done[j] = status[13 * j + 12];
+    return done;
+  endfunction
+
+  function automatic logic [4:0] fail_bits(logic [64:0] status);
+    logic [4:0] failed;
+    for (int j = 0; j < 5; j++)
+      failed[j] = status[13 * j + 11];
+    return failed;
+  endfunction
+
+  // A full MBIST run through the TAP; returns the core cycles it took
+  task automatic mbist_run(output longint cycles);
+    logic [1:0] captured;
+    logic [64:0] status;
+    longint begin_cycle;
+    int polls;
+    begin_cycle = cycle;
+    mbist_control(1'b1, 1'b0, captured);
+    if (captured != 2'b00)
+      fail($sformatf("MBIST_CTRL captured %b before enable, expected 00", captured));
+    repeat (40) @(posedge core_clk);
+    mbist_quiet = 1'b1;
+    mbist_control(1'b1, 1'b1, captured);
+    if (captured != 2'b01)
+      fail($sformatf("MBIST_CTRL captured %b after enable, expected 01", captured));
+    tap_ir(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      repeat (30) @(posedge tck);
+      mbist_status(status, polls[0]);
+      polls++;
+    end while (done_bits(status) != 5'b11111 && polls < 20);
+    cycles = cycle - begin_cycle;
+    if (done_bits(status) != 5'b11111)
+      fail($sformatf("MBIST not done after %0d polls: status %h", polls, status));
+    if (fail_bits(status) != 5'b00000)
+      fail($sformatf("MBIST failed: status %h", status));
+    for (int j = 0; j < 5; j++)
+      if (status[13 * j +: 11] != '0)
+        fail($sformatf("MBIST controller %0d reports fail_mem/fail_addr %h without a failure", j,
+                       status[13 * j +: 11]));
+    note($sformatf("MBIST done in %0d core cycles, status %h", cycles, status));
+  endtask
+
+  task automatic mbist_exit();
+    logic [1:0] captured;
+    mbist_control(1'b1, 1'b0, captured);
+    if (captured != 2'b11)
+      fail($sformatf("MBIST_CTRL captured %b during the run, expected 11", captured));
+    mbist_quiet = 1'b0;
+    mbist_control(1'b0, 1'b0, captured);
+    wait_ready(400, "after MBIST");
+  endtask
+
+  // Waits for load_ready and cand_ready
+  task automatic wait_ready(input int limit, input string when);
+    int n;
+    n = 0;
+    while (!(load_ready && cand_ready) && n < limit) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (!(load_ready && cand_ready))
+      fail($sformatf("load_ready %0d cand_ready %0d %0d cycles %s", load_ready, cand_ready, limit, when));
+  endtask
+
+  // Core reset alone: asserted and released between edges; ready must rise within 4 cycles
+  task automatic core_reset_pulse(input int low_cycles);
+    int edges;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    scoreboard_flush();
+    note("core_rst_n asserted");
+    repeat (low_cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    note("core_rst_n released");
+    edges = 0;
+    do begin
+      @(posedge core_clk);
+      edges++;
+    end while (!(load_ready && cand_ready) && edges < 5);
+    if (!(load_ready && cand_ready))
+      fail($sformatf("load_ready %0d cand_ready %0d 5 edges after core reset", load_ready, cand_ready));
+  endtask
+
+  // Waits deadline every expected block has been labelled, then for stray labels
+  task automatic settle(input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((expect_q.size() > 0 || active >= 0) && cycle < deadline)
+      @(posedge core_clk);
+    if (expect_q.size() > 0 || active >= 0) begin
+      fail($sformatf("%0d expected blocks never labelled (next %0d, active %0d)", expect_q.size(),
+                     expect_q.size() > 0 ? expect_q[0] : -1, active));
+      expect_q.delete();
+      active = -1;
+    end
+    repeat (700) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_started(input int id, input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (blk_start[id] < 0 && cycle < deadline)
+      @(posedge core_clk);
+    if (blk_start[id] < 0)
+      fail($sformatf("block %0d has not started", id));
+  endtask
+
+  // Common start: all resets from time 0, released in turn
+  task automatic start_up();
+    make_all_content();
+    repeat (6) @(negedge core_clk);
+    @(negedge tck);
+    #20;
+    trst_n = 1'b1;
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_ready(8, "after the first core reset");
+  endtask
+
+  // A field of blocks in the normal order; returns the first block's id
+  function automatic int send_field(int field, int blocks, int list, bit expected = 1'b1);
+    int id;
+    int first;
+    first = -1;
+    for (int j = 0; j < blocks; j++) begin
+      id = new_block(field, j, list);
+      if (first < 0)
+        first = id;
+      void'(send_block(id));
+      if (expected)
+        expect_block(id);
+    end
+    return first;
+  endfunction
+
+  //--------------------------------------------------------------------------------------------------
+  // Runs
+
+  task automatic test_workload();
+    int list;
+    int first;
+    int blocks;
+    int id;
+    int start;
+    real rate;
+    longint span;
+    blocks = 10;
+    commit(700, 950, 1200);
+    list = new_list(0);
+    send_list(list);
+    first = -1;
+    for (int j = 0; j < blocks; j++) begin
+      id = new_block(0, j, list);
+      if (first < 0)
+        first = id;
+      start = send_block(id);
+      load_q[start + 4].mark = j;
+      expect_block(id);
+    end
+    settle(blocks * BLOCK_PERIOD + 4000);
+
+    // One beat a cycle while a fill half is free, from a block's fifth beat to its last
+    for (int j = 0; j < blocks; j++)
+      if (blk_done[first + j] - mark_cycle[j] != 2 * WORDS - 5)
+        fail($sformatf("block %0d: beats 4 to %0d accepted in %0d cycles, expected %0d", first + j,
+                       2 * WORDS - 1, blk_done[first + j] - mark_cycle[j] + 1, 2 * WORDS - 4));
+    span = blk_start[first + blocks - 1] - blk_start[first];
+    if (blk_start[first] < 0 || blk_start[first + blocks - 1] < 0 || span <= 0) begin
+      fail("no throughput figure: blocks missing");
+    end else begin
+      rate = real'((blocks - 1) * PIXELS) * CORE_MHZ / real'(span);
+      $display("FIGURE mpixels_per_s %.2f", rate);
+      if (rate < 98.0)
+        fail($sformatf("throughput %.2f Mpixel/s below 98", rate));
+    end
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_cases();
+    int list;
+    int id;
+    int blocks;
+    int field;
+    int beat;
+    int word;
+    int index;
+    int lane;
+    int role;
+    $readmemh("tests/cases/config.hex", case_config);
+    $readmemh("tests/cases/windows.hex", case_words);
+    $readmemh("tests/cases/list.hex", case_list);
+    $readmemh("tests/cases/labels.hex", case_labels);
+    field = int'(case_config[0]);
+    blocks = int'(case_config[4]);
+    if (blocks < 1 || blocks > 3) begin
+      fail($sformatf("tests/cases/config.hex gives %0d blocks", blocks));
+      return;
+    end
+    commit(int'(case_config[1]), int'(case_config[2]), int'(case_config[3]));
+    wait_cycles(60);
+    list = new_list(field);
+    for (int t = 0; t < LIST_LEN; t++)
+      list_mem[list][t] = case_list[t];
+    send_list(list);
+    for (int b = 0; b < blocks; b++) begin
+      id = new_block(field, b, list, b);
+      for (int i = 0; i < 16 * WORDS; i++) begin
+        beat = i / 8;
+        word = i % 8;
+        index = beat / 2;
+        lane = word / 2;
+        role = 2 * (beat % 2) + word % 2;
+        window_mem[b][4 * lane + role][index] = case_words[16 * WORDS * b + i];
+      end
+      compute_errors(b);
+      blk_case[id] = PIXELS * b;
+      void'(send_block(id));
+      expect_block(id);
+    end
+    slot_next = blocks;
+    settle(blocks * BLOCK_PERIOD + 3000);
+  endtask
+
+  task automatic test_ahead();
+    int list;
+    int id;
+    int position;
+    commit(800, 1000, 1250);
+    list = new_list(1);
+    send_list(list);
+    position = 0;
+
+    // Normal order, then beats that span blocks, then random destinations with repeats
+    id = new_block(1, position++, list);
+    void'(send_block(id));
+    expect_block(id);
+    for (int j = 0; j < 2; j++) begin
+      id = new_block(1, position++, list);
+      add_words(id, ORDER_NORMAL);
+      expect_block(id);
+    end
+    void'(pack(4));
+    for (int j = 0; j < 2; j++) begin
+      id = new_block(1, position++, list);
+      add_words(id, ORDER_RANDOM);
+      expect_block(id);
+    end
+    void'(pack(0, 12));
+    for (int j = 0; j < 3; j++) begin
+      id = new_block(1, position++, list);
+      add_words(id, ORDER_RANDOM);
+      expect_block(id);
+    end
+    void'(pack(0, 0));
+    for (int j = 0; j < 2; j++) begin
+      id = new_block(1, position++, list);
+      void'(send_block(id));
+      expect_block(id);
+    end
+    settle(30000);
+    note($sformatf("load stalls %0d cycles", load_stalls));
+    if (load_stalls == 0)
+      fail("the loads never ran ahead of the blocks");
+  endtask
+
+  task automatic test_thresholds();
+    int lists [3];
+    int first [3];
+    int sizes [3];
+    longint next;
+    sizes = '{3, 3, 6};
+    commit(600, 800, 1000);
+    for (int f = 0; f < 3; f++)
+      lists[f] = new_list(f);
+    send_list(lists[0]);
+    for (int f = 0; f < 3; f++)
+      first[f] = send_field(f, sizes[f], lists[f]);
+    cand_wait_start(first[0]);
+    send_list(lists[1]);
+    cand_wait_start(first[1]);
+    send_list(lists[2]);
+
+    // Sets committed at random points, between blocks and in the middle of them
+    for (int n = 0; n < 7; n++) begin
+      wait_cycles(150 + urange(450));
+      case (n)
+        2: commit(0, 16383, 0);
+        5: commit(16383, 0, 16383);
+        default: commit(200 + urange(2400), 200 + urange(2400), 200 + urange(2400));
+      endcase
+    end
+
+    // Two sets back to back: the second ack waits for the first
+    commit(1500, 500, 900);
+    commit(450, 1300, 2100, 1'b1);
+
+    // Sets whose COMMIT is acknowledged about 32 cycles before a start, after one that measures the delay
+    wait_cycles(300);
+    commit_staged();
+    for (int j = 0; j < 3; j++) begin
+      reg_write(REG_THRESH0, 1000 + 300 * j);
+      reg_write(REG_THRESH0 + 1, 600 + 100 * j, 1'b1);
+      reg_write(REG_THRESH0 + 2, 1400 - 400 * j, 1'b1);
+      next = previous_start + BLOCK_PERIOD;
+      while (next - THRESHOLD_LAG - commit_latency - 2 < cycle + 5)
+        next += BLOCK_PERIOD;
+      while (cycle < next - THRESHOLD_LAG - commit_latency - 2 + 2 * j)
+        @(posedge core_clk);
+      commit_staged();
+      note($sformatf("COMMIT acknowledged %0d cycles before the start expected in cycle %0d", next - last_ack_cycle,
+                     next));
+    end
+    settle(20000);
+  endtask
+
+  task automatic test_gaps();
+    int list;
+    int id;
+    int start;
+    int gaps [6];
+    gaps = '{104, 105, 2000, 0, 1200, 300};
+    commit(900, 900, 900);
+    list = new_list(3);
+    send_list(list);
+    for (int j = 0; j < 8; j++) begin
+      id = new_block(3, j, list);
+      if (j == 5) begin
+        start = send_block(id);
+        load_q.insert(start + 200, empty_beat());
+        load_q[start + 200].idle = 1500;
+      end else begin
+        void'(send_block(id, ORDER_NORMAL, 0, 0, j == 6 ? 25 : 0));
+      end
+      expect_block(id);
+      if (j < 2)
+        load_after_start(id, gaps[j]);
+      else if (j < 6)
+        load_idle(gaps[j]);
+    end
+    settle(40000);
+  endtask
+
+  task automatic test_lists();
+    int l0;
+    int l1;
+    int l2short;
+    int l2;
+    int l3;
+    int stale;
+    int l4;
+    int l6;
+    int f0;
+    int f1;
+    int f2;
+    int f3;
+    int f4;
+    int f6;
+    longint accept;
+    commit(850, 1000, 1150);
+
+    // Late list: the field's first block waits for it
+    l0 = new_list(0);
+    f0 = send_field(0, 2, l0);
+    while (blk_done[f0] < 0)
+      @(posedge core_clk);
+    wait_cycles(80);
+    send_list(l0);
+
+    // Early lists: the next list, then a short one restarted, while both SRAMs are busy
+    l1 = new_list(1);
+    l2short = new_list(2);
+    l2 = new_list(2);
+    cand_wait_start(f0);
+    send_list(l1);
+    send_list(l2short, 300);
+    send_list(l2);
+    f1 = send_field(1, 2, l1);
+    f2 = send_field(2, 2, l2);
+    wait_started(f1, 20000);
+    wait_cycles(60);
+    accept = list_first_accept[l2short];
+    if (accept < 0 || accept < blk_start[f1] - 3 || accept > blk_start[f1] + 8)
+      fail($sformatf("cand_ready high with one list in use and one full: entry accepted in cycle %0d %s %0d",
+                     accept, "after the full list completed in cycle", list_done[l1]));
+    wait_started(f2, 20000);
+    expect_status(0, 1, 0, 0, 1'b0);
+
+    // Long list: extra entries are discarded once the list is complete
+    l3 = new_list(3);
+    send_list(l3, LIST_LEN, 20);
+    f3 = send_field(3, 2, l3);
+    wait_started(f3, 20000);
+    wait_cycles(200);
+    expect_status(1, 1, 0, 0, 1'b0);
+
+    // Older list than the field: dropped, the block waits for its own list
+    stale = new_list(3);
+    l4 = new_list(0);
+    send_list(stale);
+    send_list(l4);
+    f4 = send_field(0, 1, l4);
+    wait_started(f4, 20000);
+
+    // Newer list than the field: the field is dropped, the next field uses the list
+    l6 = new_list(2);
+    send_list(l6);
+    void'(send_field(1, 2, -1, 1'b0));
+    f6 = send_field(2, 1, l6);
+    settle(20000);
+    expect_status(1, 1, 1, 0, 1'b1);
+    if (list_accepted[stale] != LIST_LEN)
+      fail("the older list was not taken");
+  endtask
+
+  task automatic test_core_reset();
+    int l0;
+    int l1;
+    int l2;
+    int l3;
+    int l4;
+    int f0;
+    int f2;
+    int f3;
+    int f4;
+    int start;
+    commit(750, 1100, 1300);
+    l0 = new_list(0);
+    l1 = new_list(1);
+    l2 = new_list(2);
+    l3 = new_list(3);
+    l4 = new_list(0);
+    send_list(l0);
+    f0 = send_field(0, 3, l0);
+    cand_wait_start(f0);
+    send_list(l1);
+    send_list(l2);
+
+    // Reset after 200 entries of the next list, with loads running
+    while (list_accepted[l1] < 200)
+      @(posedge core_clk);
+    core_reset_pulse(7);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, REGISTER_ID);
+
+    // The field whose list was cut is dropped; the next field is labelled with its own list
+    void'(send_field(1, 2, -1, 1'b0));
+    f2 = send_field(2, 2, l2);
+    cand_wait_start(f2);
+    send_list(l3);
+    wait_started(f2 + 1, 30000);
+    expect_status(0, 0, 1, 0, 1'b0);
+    settle(20000);
+
+    // Reset right after the first beat of a field whose list is already complete
+    f3 = new_block(3, 0, l3);
+    start = send_block(f3);
+    load_q[start].mark = 0;
+    void'(send_block(new_block(3, 1, l3)));
+    f4 = send_field(0, 2, l4, 1'b0);
+    while (mark_cycle[0] < 0)
+      @(posedge core_clk);
+    send_list(l4);
+    core_reset_pulse(5);
+    expect_block(f4);
+    expect_block(f4 + 1);
+    settle(20000);
+    expect_status(0, 0, 0, 0, 1'b1);
+  endtask
+
+  task automatic test_host_reset();
+    int list;
+    int first;
+    longint assert_cycle;
+    commit(650, 880, 1250);
+    list = new_list(1);
+    send_list(list);
+    first = send_field(1, 6, list);
+    wait_started(first + 1, 20000);
+    wait_cycles(200);
+
+    // Host reset alone in the middle of a block
+    @(negedge host_clk);
+    host_rst_n = 1'b0;
+    assert_cycle = cycle;
+    note("host_rst_n asserted");
+    repeat (3) @(negedge host_clk);
+    host_rst_n = 1'b1;
+    threshold_event(assert_cycle, cycle + THRESHOLD_LAG + 80, {T_DEFAULT, T_DEFAULT, T_DEFAULT});
+    staged = {T_DEFAULT, T_DEFAULT, T_DEFAULT};
+    note("host_rst_n released");
+    reg_expect(REG_THRESH0, 32'h3FFF, T_DEFAULT);
+    reg_expect(REG_THRESH0 + 1, 32'h3FFF, T_DEFAULT, 1'b1);
+    reg_expect(REG_THRESH0 + 2, 32'h3FFF, T_DEFAULT, 1'b1);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, REGISTER_ID, 1'b1);
+
+    // A new set after the reset
+    wait_started(first + 3, 20000);
+    commit(500, 1400, 700);
+    settle(20000);
+  endtask
+
+  task automatic test_mbist();
+    int l0;
+    int l1;
+    int junk;
+    longint cycles;
+    logic [1:0] captured;
+    logic [64:0] status;
+    l0 = new_list(0);
+    send_list(l0);
+    void'(send_field(0, 1, l0));
+    settle(6000);
+
+    // TAP after trst_n: IDCODE at once, then BYPASS
+    tap_trst();
+    expect_idcode("right after trst_n");
+    tap_ir(IR_BYPASS);
+    expect_bypass("BYPASS");
+    tap_ir(4'b0011, 1'b1);
+    expect_bypass("unused instruction 0011", 1'b1);
+    tap_ir(IR_IDCODE);
+    expect_idcode("after IR IDCODE", 1'b1);
+
+    // Full run; traffic offered meanwhile must wait
+    fork
+      mbist_run(cycles);
+      begin
+        wait_cycles(600);
+        junk = new_block(2, 1, -1);
+        void'(send_block(junk));
+        send_junk(40);
+        expect_status(-1, -1, -1, 1, 1'b0);
+      end
+    join
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles > 50000)
+      fail($sformatf("MBIST took %0d core cycles, over 50,000", cycles));
+    mbist_exit();
+    expect_status(-1, -1, -1, 0, 1'b0);
+
+    // Normal operation from the next field start
+    l1 = new_list(1);
+    send_list(l1);
+    void'(send_field(1, 2, l1));
+    settle(10000);
+
+    // test_mode holds MBIST off
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    mbist_control(1'b1, 1'b0, captured);
+    wait_cycles(100);
+    mbist_control(1'b1, 1'b1, captured);
+    wait_cycles(200);
+    if (!(load_ready && cand_ready))
+      fail("MBIST_CTRL took effect in test_mode");
+    expect_status(-1, -1, -1, 0, 1'b0);
+    tap_ir(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status != '0)
+      fail($sformatf("MBIST status %h in test_mode, expected zeros", status));
+    mbist_control(1'b0, 1'b0, captured);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_tap_reset();
+    logic [1:0] captured;
+    logic [64:0] status;
+    longint cycles;
+    int list;
+    tap_reset_by_tms();
+    mbist_control(1'b1, 1'b0, captured);
+    repeat (40) @(posedge core_clk);
+    mbist_quiet = 1'b1;
+    mbist_control(1'b1, 1'b1, captured);
+    tap_ir(IR_MBIST_STATUS);
+    repeat (1500) @(posedge core_clk);
+    mbist_status(status);
+    if (status != '0)
+      fail($sformatf("MBIST status %h in the middle of the run, expected zeros before done", status));
+
+    // trst_n in the middle of the run
+    mbist_quiet = 1'b0;
+    tap_trst();
+    expect_idcode("right after trst_n in MBIST");
+    mbist_control(1'b0, 1'b0, captured);
+    if (captured != 2'b00)
+      fail($sformatf("MBIST_CTRL captured %b after trst_n, expected 00", captured));
+    wait_ready(400, "after trst_n ended MBIST");
+    tap_ir(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status != '0)
+      fail($sformatf("MBIST status after trst_n %h, expected zeros", status));
+
+    // A full run afterwards passes
+    mbist_run(cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles > 50000)
+      fail($sformatf("MBIST took %0d core cycles, over 50,000", cycles));
+    mbist_exit();
+
+    list = new_list(2);
+    send_list(list);
+    void'(send_field(2, 1, list));
+    settle(6000);
+  endtask
+
+  task automatic test_registers();
+    int list;
+    int first;
+    reg_expect(REG_ID, 32'hFFFF_FFFF, REGISTER_ID);
+    reg_expect(REG_THRESH0, 32'h3FFF, T_DEFAULT, 1'b1);
+    reg_expect(REG_THRESH0 + 1, 32'h3FFF, T_DEFAULT, 1'b1);
+    reg_expect(REG_THRESH0 + 2, 32'h3FFF, T_DEFAULT, 1'b1);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+    // Read-only, write-only and unused indexes
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, REGISTER_ID, 1'b1);
+    reg_write(REG_THRESH0, 32'hFFFF_C123, 1'b1);
+    reg_write(REG_THRESH0 + 1, 32'h0000_0456, 1'b1);
+    reg_write(REG_THRESH0 + 2, 32'h0000_2ABC, 1'b1);
+    reg_expect(REG_THRESH0, 32'h3FFF, 32'h0123, 1'b1);
+    reg_expect(REG_THRESH0 + 1, 32'h3FFF, 32'h0456, 1'b1);
+    reg_expect(REG_THRESH0 + 2, 32'h3FFF, 32'h2ABC, 1'b1);
+    reg_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'h0, 1'b1);
+    for (int a = 6; a < 256; a += 37) begin
+      reg_write(8'(a), rand32(), 1'b1);
+      reg_expect(8'(a), 32'hFFFF_FFFF, 32'h0, 1'b1);
+    end
+    reg_write(8'hFF, 32'hFFFF_FFFF);
+    reg_expect(8'hFF, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_THRESH0, 32'h3FFF, 32'h0123);
+    reg_expect(REG_THRESH0 + 1, 32'h3FFF, 32'h0456, 1'b1);
+    reg_expect(REG_THRESH0 + 2, 32'h3FFF, 32'h2ABC, 1'b1);
+
+    // Staged values take no effect deadline COMMIT; commits back to back
+    commit(300, 2000, 1800);
+    commit(1200, 700, 640, 1'b1);
+    reg_expect(REG_THRESH0, 32'h3FFF, 32'd1200, 1'b1);
+
+    // Traffic with a commit in the middle of a block
+    list = new_list(3);
+    send_list(list);
+    first = send_field(3, 4, list);
+    wait_started(first + 1, 20000);
+    wait_cycles(250);
+    commit(1024, 1024, 2500);
+    settle(20000);
+    expect_status(0, 0, 0, 0, 1'b1);
+  endtask
+
+  // Two block rows and a bit, so that blocks wrap to the next row and reach the second tile row
+  task automatic test_raster();
+    int list;
+    int first;
+    int blocks;
+    blocks = 2 * BLOCKS_PER_ROW + 3;
+    verbose = 1'b0;
+    list = new_list(1);
+    send_list(list);
+    first = send_field(1, blocks, list);
+    wait_started(first + 70, 60000);
+    commit(1300, 700, 1100);
+    settle(blocks * BLOCK_PERIOD);
+    for (int j = 0; j < blocks; j += 30)
+      note($sformatf("block %0d position %0d tile %0d started in cycle %0d", first + j, j, blk_tile[first + j],
+                     blk_start[first + j]));
+    expect_status(0, 0, 0, 0, 1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Watchdog and dispatch
+
+  task automatic finish_bench();
+    $display("labels %0d in %0d blocks; classes visible %0d covered %0d uncovered %0d unmatched %0d; reg acks %0d",
+             labels_seen, blocks_checked, class_count[0], class_count[1], class_count[2], class_count[3], acks);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1_500_000;
+    fail("watchdog: the run did not finish in 1.5 ms");
+    finish_bench();
+  end
+
+  initial begin
+    int seed;
+    if ($value$plusargs("test=%s", test_name))
+      note($sformatf("test %s", test_name));
+    trace_beats = $test$plusargs("trace_beats");
+    if ($value$plusargs("seed=%d", seed))
+      rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    for (int i = 0; i < test_name.len(); i++)
+      rng = rng ^ (64'(test_name[i]) << (8 * (i % 7)));
+    void'(rand32());
+    start_up();
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "cases")
+      test_cases();
+    else if (test_name == "ahead")
+      test_ahead();
+    else if (test_name == "thresholds")
+      test_thresholds();
+    else if (test_name == "gaps")
+      test_gaps();
+    else if (test_name == "lists")
+      test_lists();
+    else if (test_name == "core_reset")
+      test_core_reset();
+    else if (test_name == "host_reset")
+      test_host_reset();
+    else if (test_name == "mbist")
+      test_mbist();
+    else if (test_name == "tap_reset")
+      test_tap_reset();
+    else if (test_name == "registers")
+      test_registers();
+    else if (test_name == "raster")
+      test_raster();
+    else
+      fail($sformatf("unknown test %s", test_name));
+    finish_bench();
+  end
+
+endmodule
