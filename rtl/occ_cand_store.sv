@@ -73,6 +73,11 @@ module occ_cand_store
   logic [1:0]  state_next [2];
   logic        room_next;
   logic        fill_index_next;
+  logic        filling_next;
+  logic        empty_next;
+  logic        last_next;
+  logic        arrival_completes;
+  logic        ready_next;
 
   logic [1:0]  sram_write;
   logic [1:0]  sram_read;
@@ -127,6 +132,16 @@ module occ_cand_store
 
   assign room_next = state_next[0] == EMPTY || state_next[0] == FILLING || state_next[1] == EMPTY || state_next[1] == FILLING;
 
+  // Ready from the entry at the port
+  // The entry accepted at the port this cycle reaches the list states one cycle later, so we look
+  // ahead: if it is the 510th entry of the filling list, cand_ready drops now unless an SRAM will
+  // still be empty. Otherwise the next list's first entry could be accepted with no SRAM for it.
+  assign filling_next = state_next[0] == FILLING || state_next[1] == FILLING;
+  assign empty_next = state_next[0] == EMPTY || state_next[1] == EMPTY;
+  assign last_next = entry_write ? (!entry_first && write_count == LAST_ENTRY - 9'd1) : write_count == LAST_ENTRY;
+  assign arrival_completes = cand_ready && cand_valid && !cand_first && filling_next && last_next;
+  assign ready_next = arrival_completes ? empty_next : room_next;
+
   // Input register, data without reset
   always_ff @(posedge clk) begin
     if (cand_ready) begin
@@ -148,7 +163,7 @@ module occ_cand_store
       end else if (!entry_stall) begin
         entry_valid <= 1'b0;
       end
-      cand_ready <= room_next && !entry_stall;
+      cand_ready <= ready_next && !entry_stall;
     end
   end
 

@@ -49,6 +49,7 @@ module occ_top
   logic bist_start;
 
   logic mem_hold;
+  logic datapath_flush;
   logic sram_bist_en;
   logic clock_enable;
   logic bist_write;
@@ -126,11 +127,17 @@ module occ_top
     .rst_out_n(host_rst_sync_n)
   );
 
+  // MBIST flush
+  // The datapath stays clear until the MBIST exit steps have released mem_hold, not only while
+  // bist_enable is high. Otherwise the first list entries and load words after MBIST would be counted
+  // while the held SRAM ports drop their writes.
+  assign datapath_flush = bist_enable || mem_hold;
+
   // Load distributor
   occ_load_input u_load_input (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(bist_enable),
+    .flush(datapath_flush),
     .load_valid(load_valid),
     .load_ready(load_ready),
     .load_data(load_data),
@@ -146,7 +153,7 @@ module occ_top
   occ_load_router u_load_router (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(bist_enable),
+    .flush(datapath_flush),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_tag(beat_tag),
@@ -168,7 +175,7 @@ module occ_top
   occ_block_sequencer u_sequencer (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(bist_enable),
+    .flush(datapath_flush),
     .all_full(all_full),
     .fill_half(fill_half),
     .block_first(block_first),
@@ -192,7 +199,7 @@ module occ_top
   occ_cand_store u_cand_store (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(bist_enable),
+    .flush(datapath_flush),
     .test_mode(test_mode),
     .cand_valid(cand_valid),
     .cand_ready(cand_ready),
