@@ -1,0 +1,140 @@
+# Malad-OCC: occ_lane and occ_top through OpenROAD-flow-scripts, each level under build/<level>
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+export OCC_ROOT = $(CURDIR)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_lane/config.mk WORK_HOME=$(CURDIR)/build/occ_lane
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_top/config.mk WORK_HOME=$(CURDIR)/build/occ_top
+
+LANE_RESULTS = build/occ_lane/results/ihp-sg13g2/occ_lane/base
+TOP_RESULTS = build/occ_top/results/ihp-sg13g2/occ_top/base
+CORNERS_OF_VIEWS = slow typ fast
+
+# A stage whose own scripts are newer than its result is removed, so that the
+# flow starts again from that stage and rebuilds everything after it
+restart = for input in $(2); do \
+  if [ -e $(1) ] && [ $$input -nt $(1) ]; then echo "restart at $(notdir $(1)): $$input changed"; rm -f $(1); fi; \
+done
+
+FLOW_COMMON = flow/lib.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/rows.tcl
+
+LANE_SYNTH_INPUTS = $(wildcard constraints/occ_lane/*)
+LANE_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_lane/config.mk flow/occ_lane/scan_replace.tcl flow/occ_lane/pins.tcl
+LANE_PLACE_INPUTS = flow/occ_lane/scan_stitch.tcl
+LANE_REORDER_INPUTS = flow/occ_lane/scan_reorder.tcl
+LANE_CTS_INPUTS = flow/post_cts.tcl flow/occ_lane/post_cts.tcl
+LANE_ROUTE_INPUTS = flow/global_route_layers.tcl
+
+TOP_SYNTH_INPUTS = $(wildcard constraints/occ_top/*)
+TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/scan_replace.tcl flow/occ_top/pins.tcl
+TOP_PLACE_INPUTS = flow/occ_top/scan_stitch.tcl flow/occ_top/scan_chains.tcl
+TOP_REORDER_INPUTS = flow/occ_top/scan_reorder.tcl
+TOP_CTS_INPUTS = flow/post_cts.tcl
+TOP_ROUTE_INPUTS = flow/global_route_layers.tcl
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top
+.PHONY: early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-fails
+.PHONY: clean-lane clean-top
+
+# Lane
+lane-synth:
+	@$(call restart,$(LANE_RESULTS)/1_2_yosys.v,$(LANE_SYNTH_INPUTS))
+	$(LANE) synth
+
+lane-floorplan: lane-synth
+	@$(call restart,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_FLOORPLAN_INPUTS))
+	$(LANE) floorplan
+
+# Through global placement, with the scan chains stitched
+lane-place: lane-floorplan
+	@$(call restart,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(LANE_PLACE_INPUTS))
+	@$(call restart,$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_REORDER_INPUTS))
+	$(LANE) 3_3_place_gp
+
+lane-cts: lane-place
+	@$(call restart,$(LANE_RESULTS)/4_1_cts.odb,$(LANE_CTS_INPUTS))
+	$(LANE) cts
+
+lane-route: lane-cts
+	@$(call restart,$(LANE_RESULTS)/5_1_grt.odb,$(LANE_ROUTE_INPUTS))
+	$(LANE) route
+
+lane: lane-route
+	$(LANE) finish
+
+# LEF and one Liberty model per corner, each corner in a session of its own.
+# ABSTRACT_SOURCE=3_place gives views of the placed lane, so that the top can
+# start before the lane is routed.
+$(LANE_RESULTS)/occ_lane.lef:
+	$(MAKE) lane-abstract
+
+lane-abstract:
+	for corner in $(CORNERS_OF_VIEWS); do \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/occ_lane/abstract.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# Top
+top-synth: $(LANE_RESULTS)/occ_lane.lef
+	@$(call restart,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_SYNTH_INPUTS))
+	$(TOP) synth
+
+top-floorplan: top-synth
+	@$(call restart,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS))
+	$(TOP) floorplan
+
+top-place: top-floorplan
+	@$(call restart,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(TOP_PLACE_INPUTS))
+	@$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_REORDER_INPUTS))
+	$(TOP) 3_3_place_gp
+
+top-cts: top-place
+	@$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS))
+	$(TOP) cts
+
+top-route: top-cts
+	@$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_INPUTS))
+	$(TOP) route
+
+top: top-route
+	$(TOP) finish
+
+# Early sign-off: the lane on its placed database, the top on its netlist
+early: early-lane early-top
+
+early-lane: lane-place
+	signoff run signoff/occ_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb
+
+early-top: top-synth
+	signoff run signoff/occ_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Floorplan and scan targets, held to the placed databases and the flow's settings
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane:
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-top:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must fail on a lane outline that misses its aspect, and on a database that is not there
+check-floorplan-fails:
+	if $(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_ASPECT=3.5; then \
+	  echo "check_floorplan passed a wrong expectation"; exit 1; \
+	fi
+	if $(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_ODB=$(CURDIR)/build/occ_lane/no_such.odb; then \
+	  echo "check_floorplan passed without a database"; exit 1; \
+	fi
+	echo "check_floorplan failed on both bad inputs, as it must"
+
+clean-lane:
+	rm -rf build/occ_lane
+
+clean-top:
+	rm -rf build/occ_top

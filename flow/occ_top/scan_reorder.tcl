@@ -1,0 +1,16 @@
+# The final global placement starts afresh, so the top's chains are taken
+# apart and stitched again on its result
+source $::env(OCC_FLOW)/occ_top/scan_chains.tcl
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [regexp {^top_chain\d+_.*lockup} [$inst getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if { [regexp {^top_chain\d+_} [$net getName]] && ![llength [$net getBTerms]] } {
+    odb::dbNet_destroy $net
+  }
+}
+stitch_top_chains
