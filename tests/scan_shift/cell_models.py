@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Writes Verilog models of the standard cells a netlist uses, from the Liberty functions."""
+import re
+import sys
+
+HAND_WRITTEN = {"sg13g2_slgcp_1"}
+
+
+def read_liberty(path):
+    cells = {}
+    cell = group = None
+    depth = 0
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        opened = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", text)
+        if opened:
+            kind, argument = opened.group(1), opened.group(2).strip().strip('"')
+            if depth == 1 and kind == "cell":
+                cell = cells.setdefault(argument, {"pins": {}, "ff": None, "latch": None})
+            elif depth == 2 and cell is not None and kind == "pin":
+                group = cell["pins"].setdefault(argument, {})
+            elif depth == 2 and cell is not None and kind in ("ff", "latch"):
+                group = cell[kind] = {}
+            elif depth == 2:
+                group = None
+        attribute = re.match(r'(\w+)\s*:\s*"?([^";]*)"?\s*;', text)
+        if attribute and depth == 3 and group is not None:
+            group[attribute.group(1)] = attribute.group(2).strip()
+        depth += text.count("{") - text.count("}")
+        if depth < 0:
+            sys.exit("%s:%d: unbalanced braces" % (path, number))
+    return cells
+
+
+def expression(function, cell):
+    tokens = re.findall(r"\w+|[!*&+|^()]|\S", function)
+    out = []
+    for token in tokens:
+        if token in ("*", "&"):
+            out.append("&")
+        elif token in ("+", "|"):
+            out.append("|")
+        elif token == "!":
+            out.append("~")
+        elif token in ("^", "(", ")"):
+            out.append(token)
+        elif token in ("0", "1"):
+            out.append("1'b" + token)
+        elif re.fullmatch(r"[A-Za-z_]\w*", token):
+            out.append(token)
+        else:
+            sys.exit("%s: cannot read function %r" % (cell, function))
+    for left, right in zip(out, out[1:]):
+        if re.fullmatch(r"\w+|\)", left) and re.fullmatch(r"\w+|\(|~", right):
+            sys.exit("%s: implicit operator in function %r" % (cell, function))
+    return " ".join(out)
+
+
+def edge(signal, cell):
+    match = re.fullmatch(r"(!?)\s*([A-Za-z_]\w*)", signal)
+    if not match:
+        sys.exit("%s: cannot read edge %r" % (cell, signal))
+    return ("negedge " if match.group(1) else "posedge ") + match.group(2)
+
+
+def model(name, cell, delay):
+    pins = cell["pins"]
+    ports = []
+    for pin, attributes in sorted(pins.items()):
+        direction = attributes.get("direction")
+        if direction == "internal":
+            continue
+        if direction not in ("input", "output"):
+            sys.exit("%s: pin %s has direction %r" % (name, pin, direction))
+        ports.append("%s %s" % (direction, pin))
+    lines = ["module %s (%s);" % (name, ", ".join(ports))]
+
+    state = cell["ff"] or cell["latch"]
+    if state:
+        lines.append("  reg IQ;")
+        clear = state.get("clear")
+        preset = state.get("preset")
+        if cell["ff"]:
+            events = [edge(state["clocked_on"], name)]
+            events += [edge(signal, name) for signal in (clear, preset) if signal]
+            lines.append("  always @(%s)" % " or ".join(events))
+            assign = "<="
+        else:
+            lines.append("  always_latch")
+            assign = "="
+        branches = []
+        if clear:
+            branches.append("if (%s) IQ %s %s1'b0;" % (expression(clear, name), assign, delay if cell["ff"] else ""))
+        if preset:
+            branches.append("if (%s) IQ %s %s1'b1;" % (expression(preset, name), assign, delay if cell["ff"] else ""))
+        if cell["ff"]:
+            branches.append("IQ <= %s%s;" % (delay, expression(state["next_state"], name)))
+        else:
+            branches.append("if (%s) IQ = %s;" % (expression(state["enable"], name), expression(state["data_in"], name)))
+        lines.append("    " + "\n    else ".join(branches))
+        lines.append("  wire IQN = ~IQ;")
+
+    for pin, attributes in sorted(pins.items()):
+        if attributes.get("direction") != "output":
+            continue
+        if "function" not in attributes:
+            sys.exit("%s: output %s has no function" % (name, pin))
+        lines.append("  assign %s = %s;" % (pin, expression(attributes["function"], name)))
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+if __name__ == "__main__":
+    arguments = sys.argv[1:]
+    delay = ""
+    if arguments[:1] == ["--q-delay"] and len(arguments) > 1:
+        delay = "#%s " % float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        sys.exit("usage: cell_models.py [--q-delay NS] LIBERTY NETLIST...")
+    library = read_liberty(arguments[0])
+    used = set()
+    for path in arguments[1:]:
+        used |= set(re.findall(r"^\s*(sg13g2_\w+)\s", open(path).read(), re.M))
+    print("// Generated by tests/scan_shift/cell_models.py from %s" % arguments[0])
+    for name in sorted(used - HAND_WRITTEN):
+        if name not in library:
+            sys.exit("cell %s is not in %s" % (name, arguments[0]))
+        print(model(name, library[name], delay))
