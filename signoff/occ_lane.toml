@@ -9,10 +9,12 @@ gds = "build/occ_lane/results/ihp-sg13g2/occ_lane/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 # Used by the top's bench, in which the lane is tested where it stands
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 # Modes
 [[mode]]

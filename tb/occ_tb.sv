@@ -38,7 +38,7 @@ module occ_tb;
 
   // Ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic load_valid = 1'b0;
   wire load_ready;
   logic [255:0] load_data = '0;
@@ -48,7 +48,7 @@ module occ_tb;
   logic [63:0] cand_data = '0;
   logic cand_first = 1'b0;
   logic host_clk = 1'b0;
-  logic host_rst_n = 1'b0;
+  logic host_rst_n = 1'b1;
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
   logic [7:0] reg_addr = '0;
@@ -60,12 +60,21 @@ module occ_tb;
   logic tck = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
-  logic trst_n = 1'b0;
+  logic trst_n = 1'b1;
   wire tdo;
   logic [31:0] scan_in = '0;
   wire [31:0] scan_out;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
+
+  // Resets fall just after time 0, so that every asynchronous reset sees an edge
+  // whatever state the flops start in
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    trst_n = 1'b0;
+  end
 
   occ_top dut (
     .core_clk(core_clk),
@@ -649,7 +658,13 @@ module occ_tb;
     cand_q.push_back(e);
   endfunction
 
+  // Lists whose entries must flow without a stall, from the first one's first entry to the second one's last
+  int flow_from = -1;
+  int flow_to = -1;
+
   always @(posedge core_clk) begin
+    if (flow_from >= 0 && list_first_accept[flow_from] >= 0 && list_done[flow_to] < 0 && cand_valid && !cand_ready)
+      fail($sformatf("cand_ready low while list %0d fills after list %0d was restarted", flow_to, flow_from));
     if (cand_valid && cand_ready) begin
       if (trace_beats && (cand_entry.first || cand_entry.last || cand_entry.list < 0))
         $display("[%0d] entry of list %0d (first %0d, last %0d)", cycle, cand_entry.list, cand_entry.first,
@@ -761,6 +776,7 @@ module occ_tb;
   longint labels_unexpected = 0;
   longint class_count [4] = '{0, 0, 0, 0};
   int blocks_checked = 0;
+  bit labels_cut = 1'b0;
   int starts_since_reset = 0;
   int fields_since_reset = 0;
   bit verbose = 1'b1;
@@ -905,7 +921,10 @@ module occ_tb;
         end
       end
     end else if (active >= 0) begin
-      fail($sformatf("block %0d: label_valid low at pixel %0d", active, active_pixel));
+      if (labels_cut)
+        note($sformatf("block %0d cut at pixel %0d", active, active_pixel));
+      else
+        fail($sformatf("block %0d: label_valid low at pixel %0d", active, active_pixel));
       active = -1;
     end
   end
@@ -1111,6 +1130,10 @@ module occ_tb;
   int tap_served = 0;
   logic [127:0] tap_result;
 
+  // Core cycles of the last DR scan's Capture-DR edge and of its entry into Update-DR
+  longint tap_capture_cycle = 0;
+  longint tap_update_cycle = 0;
+
   task automatic tap_step(input bit mode, input bit data, output bit out);
     @(negedge tck);
     tms = mode;
@@ -1147,6 +1170,8 @@ module occ_tb;
         length = (r.kind == TAP_IR) ? 4 : 3;
         for (int i = 0; i < length; i++)
           tap_step(i <= length - 3, 1'b0, out);
+        if (r.kind == TAP_DR)
+          tap_capture_cycle = cycle;
         // A paused scan goes through Exit1, Pause, Exit2 and back to Shift half way
         for (int i = 0; i < r.length; i++) begin
           tap_step(i == r.length - 1 || (r.pause && i == r.length / 2 - 1), r.din[i], out);
@@ -1159,6 +1184,8 @@ module occ_tb;
           end
         end
         tap_step(1'b1, 1'b0, out);
+        if (r.kind == TAP_DR)
+          tap_update_cycle = cycle;
         tap_step(1'b0, 1'b0, out);
         if (r.kind == TAP_IR && dout[3:0] != 4'b0101)
           fail($sformatf("IR captured %b, expected 0101", dout[3:0]));
@@ -1249,38 +1276,214 @@ module occ_tb;
     return failed;
   endfunction
 
-  // A full MBIST run through the TAP; returns the core cycles it took
-  task automatic mbist_run(output longint cycles);
-    logic [1:0] captured;
+  // Injected SRAM faults, named by the same plusargs as the SRAM models read, and the results they give.
+  // They sit at addresses that functional traffic never uses (window halves use 0 to 215 and 256 to 471,
+  // lists 0 to 509), so the labels are unaffected.
+  typedef struct {
+    int controller;
+    int macro;
+    int address;
+    int bit_index;
+    int value;
+    int aggressor;
+  } sram_fault_t;
+
+  sram_fault_t sram_faults [$];
+
+  function automatic void read_sram_faults();
+    string suffix;
+    string target;
+    int value;
+    int lane;
+    int macro;
+    sram_fault_t f;
+    for (int n = 1; n <= 4; n++) begin
+      suffix = (n == 1) ? "" : $sformatf("%0d", n);
+      if ($value$plusargs({"sram_fault", suffix, "=%s"}, target)) begin
+        f.controller = -1;
+        if ($sscanf(target, "u_lane%d.u_buffer%d", lane, macro) == 2 && lane < 4 && macro < 4) begin
+          f.controller = lane;
+          f.macro = macro;
+        end else if ($sscanf(target, "u_cand_store.u_list%d", macro) == 1 && macro < 2) begin
+          f.controller = 4;
+          f.macro = macro;
+        end
+        f.address = 0;
+        f.bit_index = 0;
+        f.value = 1;
+        f.aggressor = -1;
+        if ($value$plusargs({"sram_fault", suffix, "_addr=%d"}, value))
+          f.address = value;
+        if ($value$plusargs({"sram_fault", suffix, "_bit=%d"}, value))
+          f.bit_index = value;
+        if ($value$plusargs({"sram_fault", suffix, "_value=%d"}, value))
+          f.value = value;
+        if ($value$plusargs({"sram_fault", suffix, "_aggressor=%d"}, value))
+          f.aggressor = value;
+        if (f.controller < 0)
+          fail($sformatf("fault instance %s is not a window or list SRAM", target));
+        else
+          sram_faults.push_back(f);
+      end
+    end
+  endfunction
+
+  // March C- on the faulty cells alone: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
+  // The first read that fails in time is logged, with the lowest macro of that read.
+  function automatic logic [64:0] mbist_expected();
     logic [64:0] status;
-    longint begin_cycle;
+    int operations [6];
+    bit victim [$];
+    bit aggressor [$];
+    bit aggressor_written [$];
+    int address;
+    int found_address;
+    int found_macro;
+    bit reads;
+    bit data;
+    bit seen;
+    sram_fault_t f;
+    operations = '{1, 2, 2, 2, 2, 1};
+    status = '0;
+    for (int j = 0; j < 5; j++) begin
+      victim.delete();
+      aggressor.delete();
+      aggressor_written.delete();
+      foreach (sram_faults[i]) begin
+        victim.push_back(1'b0);
+        aggressor.push_back(1'b0);
+        aggressor_written.push_back(1'b0);
+      end
+      found_address = -1;
+      found_macro = 0;
+      for (int element = 0; element < 6 && found_address < 0; element++)
+        for (int step = 0; step < 512 && found_address < 0; step++) begin
+          address = (element == 3 || element == 4) ? 511 - step : step;
+          for (int op = 0; op < operations[element] && found_address < 0; op++) begin
+            reads = element > 0 && op == 0;
+            data = (element == 1 || element == 3) ? (op == 1) : (element == 2 || element == 4) ? (op == 0) : 1'b0;
+            for (int m = 3; m >= 0; m--) begin
+              seen = 1'b0;
+              foreach (sram_faults[i]) begin
+                f = sram_faults[i];
+                if (f.controller == j && f.macro == m && f.address == address && reads)
+                  if ((f.aggressor < 0 ? f.value[0] : victim[i]) != data)
+                    seen = 1'b1;
+              end
+              if (seen) begin
+                found_address = address;
+                found_macro = m;
+              end
+            end
+            if (!reads)
+              foreach (sram_faults[i]) begin
+                f = sram_faults[i];
+                if (f.controller == j && f.address == address)
+                  victim[i] = data;
+                if (f.controller == j && f.aggressor == address) begin
+                  if (aggressor_written[i] && aggressor[i] && !data)
+                    victim[i] = f.value[0];
+                  aggressor[i] = data;
+                  aggressor_written[i] = 1'b1;
+                end
+              end
+          end
+        end
+      status[13 * j + 12] = 1'b1;
+      if (found_address >= 0) begin
+        status[13 * j + 11] = 1'b1;
+        status[13 * j + 9 +: 2] = 2'(found_macro);
+        status[13 * j +: 9] = 9'(found_address);
+      end
+    end
+    return status;
+  endfunction
+
+  function automatic void check_mbist_status(logic [64:0] status, string when);
+    logic [64:0] expected;
+    expected = mbist_expected();
+    for (int j = 0; j < 5; j++)
+      if (status[13 * j +: 13] != expected[13 * j +: 13])
+        fail($sformatf("MBIST controller %0d %s: done %0d fail %0d fail_mem %0d fail_addr %0d, expected %0d %0d %0d %0d",
+                       j, when, status[13 * j + 12], status[13 * j + 11], status[13 * j + 9 +: 2], status[13 * j +: 9],
+                       expected[13 * j + 12], expected[13 * j + 11], expected[13 * j + 9 +: 2], expected[13 * j +: 9]));
+  endfunction
+
+  // Run length. March C- takes 10 operations a word, one a cycle, so the last read is issued 5,120 core
+  // cycles after the first operation at the earliest. On top of that come start crossing into the core
+  // through occ_sync and its register (up to 4 cycles, after an update that the TAP makes at most one tck,
+  // 12 cycles, after the edge we record), the compare pipeline and log (4 cycles), and done crossing
+  // into tck through two flops before a capture (3 tck, 35 cycles). So done must rise at the TAP between
+  // 5,120 and 5,175 cycles after the recorded edge, and we allow 5,200. A run that drops or adds an
+  // operation for every word falls outside.
+  localparam int MARCH_OPERATIONS = 10 * 512;
+  localparam int DONE_MARGIN = 80;
+
+  // Status reads timed against the run length. With late clear, every controller must read zeros just
+  // before the earliest done, and the results are read once all are done. With late set, every controller
+  // must read zeros soon after the start and be done by the latest done. A full read takes 70 tck (800
+  // core cycles), so one run cannot check both bounds.
+  task automatic mbist_wait_done(input longint from, input bit late, input string when);
+    logic [64:0] status;
     int polls;
-    begin_cycle = cycle;
+    tap_ir(IR_MBIST_STATUS);
+    if (!late) begin
+      while (cycle < from + MARCH_OPERATIONS - 70)
+        @(posedge core_clk);
+      mbist_status(status);
+      if (tap_capture_cycle >= from + MARCH_OPERATIONS)
+        fail($sformatf("MBIST %s: status captured too late for the run length check", when));
+      else if (done_bits(status) != 5'b00000)
+        fail($sformatf("MBIST %s: done bits %b %0d cycles after start, fewer than the %0d operations of March C-",
+                       when, done_bits(status), tap_capture_cycle - from, MARCH_OPERATIONS));
+      polls = 0;
+      do begin
+        mbist_status(status, polls[0]);
+        polls++;
+      end while (done_bits(status) != 5'b11111 && polls < 20);
+    end else begin
+      mbist_status(status);
+      if (status != '0)
+        fail($sformatf("MBIST %s: status %h %0d cycles after start, expected zeros", when, status,
+                       tap_capture_cycle - from));
+      while (cycle < from + MARCH_OPERATIONS + DONE_MARGIN - 35)
+        @(posedge core_clk);
+      mbist_status(status);
+      if (tap_capture_cycle < from + MARCH_OPERATIONS + DONE_MARGIN - 12)
+        fail($sformatf("MBIST %s: status captured too early for the run length check", when));
+    end
+    if (done_bits(status) != 5'b11111)
+      fail($sformatf("MBIST %s: done bits %b %0d cycles after start", when, done_bits(status),
+                     tap_capture_cycle - from));
+    check_mbist_status(status, when);
+    note($sformatf("MBIST %s status %h, captured %0d cycles after start", when, status, tap_capture_cycle - from));
+  endtask
+
+  // MBIST entry, start and a whole run; a start waits until the entry has settled
+  task automatic mbist_enter();
+    logic [1:0] captured;
     mbist_control(1'b1, 1'b0, captured);
     if (captured != 2'b00)
       fail($sformatf("MBIST_CTRL captured %b before enable, expected 00", captured));
     repeat (40) @(posedge core_clk);
     mbist_quiet = 1'b1;
+  endtask
+
+  task automatic mbist_start(input string when, input bit late = 1'b0);
+    logic [1:0] captured;
     mbist_control(1'b1, 1'b1, captured);
     if (captured != 2'b01)
-      fail($sformatf("MBIST_CTRL captured %b after enable, expected 01", captured));
-    tap_ir(IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      repeat (30) @(posedge tck);
-      mbist_status(status, polls[0]);
-      polls++;
-    end while (done_bits(status) != 5'b11111 && polls < 20);
+      fail($sformatf("MBIST_CTRL captured %b before start, expected 01", captured));
+    mbist_wait_done(tap_update_cycle, late, when);
+  endtask
+
+  task automatic mbist_run(output longint cycles);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    mbist_enter();
+    mbist_start("run");
     cycles = cycle - begin_cycle;
-    if (done_bits(status) != 5'b11111)
-      fail($sformatf("MBIST not done after %0d polls: status %h", polls, status));
-    if (fail_bits(status) != 5'b00000)
-      fail($sformatf("MBIST failed: status %h", status));
-    for (int j = 0; j < 5; j++)
-      if (status[13 * j +: 11] != '0)
-        fail($sformatf("MBIST controller %0d reports fail_mem/fail_addr %h without a failure", j,
-                       status[13 * j +: 11]));
-    note($sformatf("MBIST done in %0d core cycles, status %h", cycles, status));
+    note($sformatf("MBIST enable to status read in %0d core cycles", cycles));
   endtask
 
   task automatic mbist_exit();
@@ -1615,14 +1818,17 @@ module occ_tb;
     wait_cycles(80);
     send_list(l0);
 
-    // Early lists: the next list, then a short one restarted, while both SRAMs are busy
+    // Early lists: the next list, then a short one restarted, while both SRAMs are busy. The short list
+    // stops one entry before it would be full, and the restart keeps the SRAM filling.
     l1 = new_list(1);
     l2short = new_list(2);
     l2 = new_list(2);
     cand_wait_start(f0);
     send_list(l1);
-    send_list(l2short, 300);
+    send_list(l2short, LIST_LEN - 1);
     send_list(l2);
+    flow_from = l2short;
+    flow_to = l2;
     f1 = send_field(1, 2, l1);
     f2 = send_field(2, 2, l2);
     wait_started(f1, 20000);
@@ -1671,6 +1877,9 @@ module occ_tb;
     int f2;
     int f3;
     int f4;
+    int l5;
+    int f5;
+    int junk;
     int start;
     commit(750, 1100, 1300);
     l0 = new_list(0);
@@ -1713,6 +1922,25 @@ module occ_tb;
     expect_block(f4 + 1);
     settle(20000);
     expect_status(0, 0, 0, 0, 1'b1);
+
+    // Reset while a field-start beat with two words for one SRAM is half written
+    l5 = new_list(1);
+    junk = new_block(1, 0, -1);
+    push_word(junk, 0, 0, 0, 1'b1, 1'b0);
+    push_word(junk, 0, 0, 1, 1'b1, 1'b0);
+    push_word(junk, 2, 1, 0, 1'b1, 1'b0);
+    start = pack();
+    load_q[start].mark = 1;
+    while (mark_cycle[1] < 0)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    core_reset_pulse(3);
+
+    // Recovery at the next field start
+    send_list(l5);
+    f5 = send_field(1, 2, l5);
+    settle(20000);
+    expect_status(0, 0, 0, 0, 1'b1);
   endtask
 
   task automatic test_host_reset();
@@ -1750,14 +1978,11 @@ module occ_tb;
   task automatic test_mbist();
     int l0;
     int l1;
+    int first;
     int junk;
-    longint cycles;
+    longint release_cycle;
     logic [1:0] captured;
     logic [64:0] status;
-    l0 = new_list(0);
-    send_list(l0);
-    void'(send_field(0, 1, l0));
-    settle(6000);
 
     // TAP after trst_n: IDCODE at once, then BYPASS
     tap_trst();
@@ -1769,9 +1994,21 @@ module occ_tb;
     tap_ir(IR_IDCODE);
     expect_idcode("after IR IDCODE", 1'b1);
 
+    // MBIST entered in the middle of a block; its labels and the next block are lost
+    l0 = new_list(0);
+    send_list(l0);
+    first = send_field(0, 3, l0);
+    wait_started(first + 1, 20000);
+    wait_cycles(60);
+    labels_cut = 1'b1;
+    expect_q.delete();
+
     // Full run; traffic offered meanwhile must wait
     fork
-      mbist_run(cycles);
+      begin
+        mbist_enter();
+        mbist_start("first run");
+      end
       begin
         wait_cycles(600);
         junk = new_block(2, 1, -1);
@@ -1780,10 +2017,39 @@ module occ_tb;
         expect_status(-1, -1, -1, 1, 1'b0);
       end
     join
-    $display("FIGURE mbist_cycles %0d", cycles);
-    if (cycles > 50000)
-      fail($sformatf("MBIST took %0d core cycles, over 50,000", cycles));
+
+    // Start low clears the results, and the next start runs again from address 0
+    mbist_control(1'b1, 1'b0, captured);
+    if (captured != 2'b11)
+      fail($sformatf("MBIST_CTRL captured %b after the run, expected 11", captured));
+    tap_ir(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status != '0)
+      fail($sformatf("MBIST status %h after start fell, expected zeros", status));
+    mbist_start("second run", 1'b1);
+
+    // Core reset with enable and start still set: zeros during the reset, then a new run
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    mbist_quiet = 1'b0;
+    scoreboard_flush();
+    note("core_rst_n asserted after MBIST done");
+    repeat (4) @(posedge tck);
+    mbist_status(status);
+    if (status != '0)
+      fail($sformatf("MBIST status %h during core reset, expected zeros", status));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    note("core_rst_n released");
+    mbist_status(status);
+    if (status != '0)
+      fail($sformatf("MBIST status %h right after core reset, expected zeros", status));
+    wait_cycles(20);
+    mbist_quiet = 1'b1;
+    mbist_wait_done(release_cycle, 1'b0, "run after core reset");
     mbist_exit();
+    labels_cut = 1'b0;
     expect_status(-1, -1, -1, 0, 1'b0);
 
     // Normal operation from the next field start
@@ -1840,11 +2106,9 @@ module occ_tb;
     if (status != '0)
       fail($sformatf("MBIST status after trst_n %h, expected zeros", status));
 
-    // A full run afterwards passes
+    // A full run afterwards begins at address 0
     mbist_run(cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
-    if (cycles > 50000)
-      fail($sformatf("MBIST took %0d core cycles, over 50,000", cycles));
     mbist_exit();
 
     list = new_list(2);
@@ -1948,6 +2212,7 @@ module occ_tb;
     for (int i = 0; i < test_name.len(); i++)
       rng = rng ^ (64'(test_name[i]) << (8 * (i % 7)));
     void'(rand32());
+    read_sram_faults();
     start_up();
     if (test_name == "workload")
       test_workload();

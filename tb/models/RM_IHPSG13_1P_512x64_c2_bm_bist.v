@@ -1,0 +1,152 @@
+// Testbench model of the 512x64 single-port SRAM, with optional injected faults
+//
+// BIST_EN selects the BIST pins and BIST_CLK. A read loads the output register, which holds until the
+// next read, and a read with a write returns the written word. A_DLY has no effect here.
+//
+// Faults are chosen by plusargs that name the instance by the end of its path, one set per fault
+// (suffixes none, 2, 3 and 4):
+//   +sram_fault=u_cand_store.u_list1 +sram_fault_addr=511 +sram_fault_bit=40 +sram_fault_value=0
+// reads bit 40 of word 511 as 0 (stuck-at). With +sram_fault_aggressor=A as well, the cell is a coupling
+// victim instead: a write that takes the same bit of word A from 1 to 0 sets it to the value.
+`timescale 1ns/1ps
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+    A_CLK,
+    A_MEN,
+    A_WEN,
+    A_REN,
+    A_ADDR,
+    A_DIN,
+    A_DLY,
+    A_DOUT,
+    A_BM,
+    A_BIST_CLK,
+    A_BIST_EN,
+    A_BIST_MEN,
+    A_BIST_WEN,
+    A_BIST_REN,
+    A_BIST_ADDR,
+    A_BIST_DIN,
+    A_BIST_BM
+);
+
+  input A_CLK;
+  input A_MEN;
+  input A_WEN;
+  input A_REN;
+  input [8:0] A_ADDR;
+  input [63:0] A_DIN;
+  input A_DLY;
+  output [63:0] A_DOUT;
+  input [63:0] A_BM;
+  input A_BIST_CLK;
+  input A_BIST_EN;
+  input A_BIST_MEN;
+  input A_BIST_WEN;
+  input A_BIST_REN;
+  input [8:0] A_BIST_ADDR;
+  input [63:0] A_BIST_DIN;
+  input [63:0] A_BIST_BM;
+
+  localparam int FAULTS = 4;
+
+  reg [63:0] memory [0:511];
+  reg [63:0] out;
+
+  // Port selection
+  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [8:0] address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [63:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [63:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  // Faults of this instance
+  int fault_count = 0;
+  int fault_address [FAULTS];
+  int fault_bit [FAULTS];
+  int fault_value [FAULTS];
+  int fault_aggressor [FAULTS];
+  bit aggressor_written [FAULTS];
+
+  // The plusarg may name the macro or the wrapper around it; the path also ends in the initial block
+  function automatic bit path_ends_with(string path, string tail);
+    string full;
+    string part;
+    int cut;
+    full = {".", path};
+    part = {".", tail};
+    for (int level = 0; level < 3; level++) begin
+      if (part.len() <= full.len() && full.substr(full.len() - part.len(), full.len() - 1) == part)
+        return 1'b1;
+      cut = full.len() - 1;
+      while (cut > 0 && full[cut] != ".")
+        cut--;
+      full = full.substr(0, cut - 1);
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin : read_faults
+    string suffix;
+    string target;
+    string here;
+    int value;
+    here = $sformatf("%m");
+    for (int n = 1; n <= FAULTS; n++) begin
+      suffix = (n == 1) ? "" : $sformatf("%0d", n);
+      if ($value$plusargs({"sram_fault", suffix, "=%s"}, target) && path_ends_with(here, target)) begin
+        fault_address[fault_count] = 0;
+        fault_bit[fault_count] = 0;
+        fault_value[fault_count] = 1;
+        fault_aggressor[fault_count] = -1;
+        aggressor_written[fault_count] = 1'b0;
+        if ($value$plusargs({"sram_fault", suffix, "_addr=%d"}, value))
+          fault_address[fault_count] = value;
+        if ($value$plusargs({"sram_fault", suffix, "_bit=%d"}, value))
+          fault_bit[fault_count] = value;
+        if ($value$plusargs({"sram_fault", suffix, "_value=%d"}, value))
+          fault_value[fault_count] = value;
+        if ($value$plusargs({"sram_fault", suffix, "_aggressor=%d"}, value))
+          fault_aggressor[fault_count] = value;
+        $display("%m: fault at word %0d bit %0d value %0d%s", fault_address[fault_count], fault_bit[fault_count],
+                 fault_value[fault_count], fault_aggressor[fault_count] >= 0 ?
+                 $sformatf(", coupled to word %0d", fault_aggressor[fault_count]) : "");
+        fault_count++;
+      end
+    end
+  end
+
+  function automatic logic [63:0] stored(int address);
+    logic [63:0] word;
+    word = memory[address];
+    for (int f = 0; f < fault_count; f++)
+      if (fault_aggressor[f] < 0 && fault_address[f] == address)
+        word[fault_bit[f]] = 1'(fault_value[f]);
+    return word;
+  endfunction
+
+  task automatic store(int address, logic [63:0] data, logic [63:0] mask);
+    logic [63:0] old;
+    logic [63:0] word;
+    old = memory[address];
+    word = (old & ~mask) | (data & mask);
+    memory[address] = word;
+    for (int f = 0; f < fault_count; f++)
+      if (fault_aggressor[f] == address) begin
+        if (aggressor_written[f] && old[fault_bit[f]] && !word[fault_bit[f]])
+          memory[fault_address[f]][fault_bit[f]] = 1'(fault_value[f]);
+        aggressor_written[f] = 1'b1;
+      end
+  endtask
+
+  always @(posedge clock) begin
+    if (enable && read)
+      out <= write ? (stored(address) & ~mask) | (data & mask) : stored(address);
+    if (enable && write)
+      store(address, data, mask);
+  end
+
+  assign A_DOUT = out;
+
+endmodule
