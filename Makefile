@@ -138,3 +138,36 @@ clean-lane:
 
 clean-top:
 	rm -rf build/occ_top
+
+# Landing checks, the README's test command: bench, coverage and mutants at both
+# levels, the lane through global placement with its early sign-off and floorplan
+# check, the top's early sign-off on its netlist, and the project's own scripts.
+# Each own check is also run once on a bad input, where it must fail.
+.PHONY: test test-function test-lane test-top test-scripts
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+TEST_OUT = build/test
+
+test: test-function test-lane test-top test-scripts
+
+test-function:
+	signoff run signoff/occ_top.toml --only $(SIGNOFF_FUNCTION) --out $(TEST_OUT)/occ_top -j $(NUM_CORES)
+	signoff run signoff/occ_lane.toml --only $(SIGNOFF_FUNCTION) --out $(TEST_OUT)/occ_lane -j $(NUM_CORES)
+
+test-lane: lane-place
+	signoff run signoff/occ_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(TEST_OUT)/occ_lane.early -j $(NUM_CORES)
+	$(MAKE) check-floorplan-lane check-floorplan-fails
+
+# The top is synthesized against views of the placed lane, which CI builds itself
+test-top: lane-place
+	$(LANE) place
+	[ -e $(LANE_RESULTS)/occ_lane.lef ] || $(MAKE) lane-abstract ABSTRACT_SOURCE=3_place
+	$(MAKE) top-synth
+	signoff run signoff/occ_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TEST_OUT)/occ_top.early -j $(NUM_CORES)
+
+test-scripts: test-top
+	tests/mbist_fault/run.sh
+	! tests/mbist_fault/run.sh --wrong-address
+	tests/xcheck/run.sh
+	! tests/xcheck/run.sh --inject
+	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb
+	! tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb --inject

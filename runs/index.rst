@@ -1,0 +1,88 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner (setup) and the fast
+corner (hold), from the flow's own estimate unless the row says sign-off. Cells are counted as
+placed: no fill, tap or decap. Area is standard-cell area over the rows that the macros leave free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - synth-w
+     - 617c7ae
+     - lane
+     - synthesis (Yosys)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - W = 32: 17,586; W = 16: 12,130 (no ties, no buffers)
+     - :doc:`synth-width`
+   * - lane-1
+     - 808f645
+     - lane
+     - placement
+     - -9.53
+     - -740
+     - -0.66
+     - not routed
+     - \-
+     - 37,569 / 69.2%
+     - :doc:`lane-1`
+   * - lane-2
+     - 808f645
+     - lane
+     - global route
+     - -7.39
+     - -412
+     - -0.65
+     - 0
+     - \-
+     - 37,737 / 55.1%
+     - :doc:`lane-2`
+   * - lane-3
+     - 617c7ae
+     - lane
+     - routed, GDS, sign-off
+     - -1.13 (sign-off)
+     - \-
+     - +0.02
+     - 0
+     - 0 router markers
+     - 37,206 / 61.4% after CTS
+     - :doc:`lane-3`
+   * - lane-4
+     - 5540588
+     - lane
+     - routed, GDS
+     - +0.35
+     - 0
+     - +0.02
+     - 0
+     - 0 router markers
+     - 37,343 / 61.5%
+     - :doc:`lane-3`
+   * - top-1
+     - 5540588
+     - top
+     - global placement
+     - not judged
+     - \-
+     - \-
+     - heavy (stopped)
+     - \-
+     - 18,932 / 17.7%
+     - :doc:`top-1`
