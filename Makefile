@@ -13,11 +13,14 @@ LANE_RESULTS = build/occ_lane/results/ihp-sg13g2/occ_lane/base
 TOP_RESULTS = build/occ_top/results/ihp-sg13g2/occ_top/base
 CORNERS_OF_VIEWS = slow typ fast
 
-# A stage whose own scripts are newer than its result is removed, so that the
-# flow starts again from that stage and rebuilds everything after it
-restart = for input in $(2); do \
-  if [ -e $(1) ] && [ $$input -nt $(1) ]; then echo "restart at $(notdir $(1)): $$input changed"; rm -f $(1); fi; \
-done
+# A stage whose own scripts changed in content since it was built is removed, so
+# that the flow starts again from that stage and rebuilds everything after it. The
+# hash of the scripts is kept beside the result; dates alone never restart a stage.
+restart = stamp=$(1).inputs; sum=$$(cat $(2) /dev/null | sha1sum | cut -c1-40); \
+  if [ -e $(1) ] && [ -e $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ]; then \
+    echo "restart at $(notdir $(1)): its scripts changed"; rm -f $(1); \
+  fi; \
+  mkdir -p $(dir $(1)); echo $$sum > $$stamp
 
 FLOW_COMMON = flow/lib.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/rows.tcl
 

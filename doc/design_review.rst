@@ -8,7 +8,7 @@ corners, the clock and power plans, and the design's own hazards. Each row is a
 fault shown with its failing case. The fixes are part of the specification and the
 interface description, and the last column names the testbench run or flow check
 that covers each one. DR-16 to DR-19 came from a second reading after the first
-fixes. A later change to the architecture gets the same review.
+fixes, and DR-20 from the first placement of the top. A later change to the architecture gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,8 @@ fixes. A later change to the architecture gets the same review.
        though pixels 64 to 79 lie in tile 1. W = 20 and 24 fail the same way.
      - Every W from 16 to 40 builds and works, with a block taking the tile of its
        top-left pixel, and the delivered design uses W = 32.
-     - the rule in the specification, cases also run at W = 16
+     - the rule in the specification; the lane alone was simulated at W = 16, 17, 18,
+       33 and 40 during design, but no committed run covers a width other than 32 yet
    * - DR-10
      - minor
      - One word completes three pixels, which leave 9, 10 and 11 cycles after the
@@ -169,7 +170,7 @@ fixes. A later change to the architecture gets the same review.
      - The test procedure pulses one of the two clocks in each capture cycle, as
        the interface and the chain description state. Both run in shift, where
        lockup latches cover the skew.
-     - scan shift simulation, chain description (not yet written)
+     - scan shift simulation and chain description (written; capture is not simulated yet)
    * - DR-19
      - serious
      - With the load pins at mid-height of the west edge, the column beside lane 3
@@ -178,4 +179,14 @@ fixes. A later change to the architecture gets the same review.
      - The load pins and input stage sit at the south end of the west edge, so the
        staged words for lanes 0 to 2 pass lane 3. The scan cells are recounted
        per 200 um slice before the pins are fixed.
-     - floorplan check at top placement (not yet run)
+     - floorplan check at top placement (run top-1 fails it, see DR-20)
+   * - DR-20
+     - serious
+     - With both legs of every chain in the west column, no chain passes the
+       732 scan cells of the north band or the 253 of the east column, so the
+       first top placement stitched them with hops of up to 5,450 um.
+     - Open. The chains of lanes 0 and 1 are to leave their lanes through the north
+       band and return down the east column to ``scan_out`` pins on the east part
+       of the south edge, with the chains of lanes 2 and 3 taking more of the west
+       column so that all 32 stay within 2%.
+     - floorplan check at top placement

@@ -69,22 +69,31 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   int fault_aggressor [FAULTS];
   bit aggressor_written [FAULTS];
 
-  // The plusarg may name the macro or the wrapper around it; the path also ends in the initial block
-  function automatic bit path_ends_with(string path, string tail);
-    string full;
+  // The instance is named by the parts of its path in order, each part matched inside one
+  // level of the hierarchy, so that the flattened and escaped names of a netlist match too
+  function automatic bit path_matches(string path, string tail);
     string part;
-    int cut;
-    full = {".", path};
-    part = {".", tail};
-    for (int level = 0; level < 3; level++) begin
-      if (part.len() <= full.len() && full.substr(full.len() - part.len(), full.len() - 1) == part)
-        return 1'b1;
-      cut = full.len() - 1;
-      while (cut > 0 && full[cut] != ".")
-        cut--;
-      full = full.substr(0, cut - 1);
+    int from;
+    int start;
+    bit found;
+    from = 0;
+    start = 0;
+    for (int i = 0; i <= tail.len(); i++) begin
+      if (i == tail.len() || tail[i] == ".") begin
+        part = tail.substr(start, i - 1);
+        start = i + 1;
+        found = 1'b0;
+        for (int j = from; j + part.len() <= path.len() && !found; j++) begin
+          if (path.substr(j, j + part.len() - 1) == part) begin
+            found = 1'b1;
+            from = j + part.len();
+          end
+        end
+        if (!found)
+          return 1'b0;
+      end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   initial begin : read_faults
@@ -95,7 +104,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     here = $sformatf("%m");
     for (int n = 1; n <= FAULTS; n++) begin
       suffix = (n == 1) ? "" : $sformatf("%0d", n);
-      if ($value$plusargs({"sram_fault", suffix, "=%s"}, target) && path_ends_with(here, target)) begin
+      if ($value$plusargs({"sram_fault", suffix, "=%s"}, target) && path_matches(here, target)) begin
         fault_address[fault_count] = 0;
         fault_bit[fault_count] = 0;
         fault_value[fault_count] = 1;
