@@ -442,9 +442,15 @@ take about 1,450 um of the width and 480 um of the height with their halos, whic
 leaves a region about 450 um wide east of them and a logic band about 285 um high
 between them. Every flop without a reset of its own needs a tie cell on its reset
 pin, and cells are counted as placed, so the outline will be fixed from the first
-placement and frozen at RTL freeze. With lanes of this size, a north band of about
-250 um, a south band of about 100 um and columns of about 150 um, the die is about
-2,200 x 3,500 um (estimate).
+placement and frozen at RTL freeze.
+
+The first placement (run lane-1) measured 565,612 um2 of standard cells with scan,
+ties and placement buffers, far above the estimate: 5,673 flops instead of 4,400,
+a tie cell for each flop without a reset, and buffer trees for the fanout limit of 8.
+At 52% the free rows must then hold 1,087,715 um2, the SRAMs with their halos take
+654,700 um2 of the core, and at 2.5:1 the lane outline is 2116.8 x 846.72 um. Run
+lane-3 placed the lane at 52.6% in that outline. The top's first floorplan (run
+top-1) is 2494.56 x 3802.68 um, with 15.12 um channels between the lanes.
 
 SRAM read path
 --------------
@@ -515,31 +521,31 @@ Budgets
      - Figure now
    * - cells as placed
      - lane 17,000, top 10,000, 78,000 in all
-     - estimate, first synthesis to follow
+     - lane 35,354 as placed, top 18,932 at global placement (runs lane-3, top-1)
    * - throughput
      - 98 Mpixel/s or more on the sustained workload
-     - 109.2 by the schedule, not yet measured
+     - 109.24 (testbench workload run)
    * - latency
      - fixed per pixel position, at most 12 cycles from read to label
-     - 9 to 11 by the schedule, not yet measured
+     - 9 to 11, checked on every label by the testbench
    * - core clock
      - 8.695 ns at slow, 1.08 V, 125 C, in ``func`` and ``mbist``
-     - read path margin about 1.9 ns (estimate)
+     - lane +0.35 ns in the flow, -1.13 ns at sign-off (runs lane-4, lane-3)
    * - IR drop
      - lane 0.3%, top 1.3%, at workload power
-     - top 0.8% from a sheet model (estimate)
+     - lane passes at sign-off (run lane-3); top 0.8% from a sheet model (estimate)
    * - hold buffers
      - under 10% of cell area
      - not yet measured
    * - scan
      - 32 chains within 2%, no hop over 200 um, lockups
-     - not yet stitched
+     - lane 709 to 711 a chain, hops up to 152 um; top hops up to 5,450 um (open)
    * - lane outline
      - 2.5:1 at 52% utilization
-     - about 1,910 x 765 um (estimate)
+     - 2116.8 x 846.72 um, 52.6% (run lane-3)
    * - channels
      - at most 25 um between lanes
-     - not yet placed
+     - 15.12 um (run top-1)
    * - MBIST
      - full run within 50,000 cycles on the final netlists
-     - about 6,500 cycles (estimate)
+     - 7,073 cycles on RTL and on the lane's final netlist in the testbench
