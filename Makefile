@@ -32,9 +32,11 @@ LANE_CTS_INPUTS = flow/post_cts.tcl flow/occ_lane/post_cts.tcl
 LANE_ROUTE_INPUTS = flow/global_route_layers.tcl
 
 TOP_SYNTH_INPUTS = $(wildcard constraints/occ_top/*)
-TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/scan_replace.tcl flow/occ_top/pins.tcl
-TOP_PLACE_INPUTS = flow/occ_top/scan_stitch.tcl flow/occ_top/scan_chains.tcl
-TOP_REORDER_INPUTS = flow/occ_top/scan_reorder.tcl
+TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_floorplan.tcl \
+  flow/occ_top/scan_replace.tcl flow/occ_top/regions.tcl flow/occ_top/pins.tcl flow/occ_top/macros.tcl \
+  flow/occ_top/pdn.tcl flow/occ_top/pdn_straps.tcl
+TOP_REORDER_INPUTS = flow/occ_top/post_place.tcl flow/occ_top/spread_registers.tcl flow/occ_top/scan_reorder.tcl \
+  flow/occ_top/scan_chains.tcl
 TOP_CTS_INPUTS = flow/post_cts.tcl
 TOP_ROUTE_INPUTS = flow/global_route_layers.tcl
 
@@ -91,7 +93,6 @@ top-floorplan: top-synth
 	$(TOP) floorplan
 
 top-place: top-floorplan
-	@$(call restart,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(TOP_PLACE_INPUTS))
 	@$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_REORDER_INPUTS))
 	$(TOP) 3_3_place_gp
 
@@ -174,3 +175,31 @@ test-scripts: test-top
 	! tests/xcheck/run.sh --inject
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb
 	! tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb --inject
+
+# Sign-off of every level from a clean checkout: both levels to GDS with the lane's
+# views, the sign-off command on each level, and the project's own scripts on the
+# final databases and netlists. Every step runs; the target fails at the end if any did.
+.PHONY: signoff check-targets check-targets-fails
+FAILED = build/signoff.failed
+
+signoff:
+	mkdir -p build
+	rm -f $(FAILED)
+	$(MAKE) lane lane-abstract || echo "lane flow" >> $(FAILED)
+	signoff run signoff/occ_lane.toml -j $(NUM_CORES) || echo "occ_lane sign-off" >> $(FAILED)
+	$(MAKE) top || echo "top flow" >> $(FAILED)
+	signoff run signoff/occ_top.toml -j $(NUM_CORES) || echo "occ_top sign-off" >> $(FAILED)
+	$(MAKE) check-floorplan check-targets || echo "floorplan or targets" >> $(FAILED)
+	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/6_final.odb || echo "lane scan shift" >> $(FAILED)
+	tests/scan_shift/run.sh occ_top $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb || echo "top scan shift" >> $(FAILED)
+	tests/xcheck/run.sh $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v || echo "four-state check" >> $(FAILED)
+	@if [ -s $(FAILED) ]; then echo "failed:"; cat $(FAILED); exit 1; fi
+
+# Hold-buffer area and cells as placed on the final databases
+check-targets:
+	TARGETS_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_targets.tcl
+	TARGETS_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_targets.tcl
+
+# The check must fail on a limit that the lane does not meet
+check-targets-fails:
+	! TARGETS_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb TARGETS_HOLD_PCT=0.5 openroad -no_init -exit scripts/check_targets.tcl
