@@ -38,7 +38,7 @@ TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_f
 TOP_REORDER_INPUTS = flow/occ_top/post_place.tcl flow/occ_top/spread_registers.tcl flow/occ_top/scan_reorder.tcl \
   flow/occ_top/scan_chains.tcl
 TOP_CTS_INPUTS = flow/post_cts.tcl
-TOP_ROUTE_INPUTS = flow/global_route_layers.tcl
+TOP_ROUTE_INPUTS = flow/occ_top/global_route_layers.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top

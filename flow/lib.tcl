@@ -893,3 +893,497 @@ proc occ::reverse_stretch { chains places chain k limit } {
   }
   return $chains
 }
+
+# Buffers and inverters that drive nothing, removed until none is left. The
+# tree builder's branches to macro clock pins that moved to early branches
+# are left so, and still load the clock gate above them.
+proc occ::remove_unloaded_buffers { } {
+  set block [occ::block]
+  set removed 0
+  while { 1 } {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_buf_* $master] } {
+        set output [$inst findITerm X]
+      } elseif { [string match sg13g2_inv_* $master] } {
+        set output [$inst findITerm Y]
+      } else {
+        continue
+      }
+      set net [$output getNet]
+      if { $net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0) } {
+        lappend found [list $inst $net]
+      }
+    }
+    if { ![llength $found] } {
+      break
+    }
+    foreach entry $found {
+      lassign $entry inst net
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "remove_unloaded_buffers: $removed removed"
+}
+
+# Move the loads of a clock gate's output whose instance names match
+# load_regexp behind a buffer of their own, placed beside the gate
+proc occ::buffer_gate_loads { gate_name load_regexp master name } {
+  set block [occ::block]
+  set gate [$block findInst $gate_name]
+  set net [[$gate findITerm GCLK] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp -- $load_regexp [[$iterm getInst] getName]] } {
+      $iterm disconnect
+      $iterm connect $branch
+      incr moved
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "buffer_gate_loads: $moved loads of $gate_name moved behind $name"
+}
+
+# Registers on port paths, as clock pins: endpoints of paths from the inputs
+# other than clocks, and startpoints of paths to the outputs
+proc occ::port_registers { } {
+  set pins [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000 -from [all_inputs -no_clocks]] {
+    if { ![$end is_path_delay] && ([$end is_check] || [$end is_latch_check]) } {
+      dict set pins [get_full_name [[$end target_clk_path] pin]] 1
+    }
+  }
+  set outputs {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
+    if { [$end is_output_delay] } {
+      lappend outputs [$end pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    dict set pins [get_full_name $pin] 1
+  }
+  return [dict keys $pins]
+}
+
+# Offsets in ns of the port registers' clock arrivals from the mean arrival
+# of all registers of the clock, at one corner
+proc occ::port_clock_offsets { clock corner port_pins } {
+  estimate_parasitics -placement
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set total 0.0
+  dict for { pin corners } $arrivals {
+    set total [expr { $total + [dict get $corners $corner] }]
+  }
+  set mean [expr { $total / [dict size $arrivals] }]
+  set offsets [dict create]
+  foreach name $port_pins {
+    set pin [get_pins $name]
+    if { [dict exists $arrivals $pin] } {
+      dict set offsets $name [expr { ([dict get $arrivals $pin $corner] - $mean) * 1e9 }]
+    }
+  }
+  return $offsets
+}
+
+proc occ::offset_range { offsets } {
+  set values [lsort -real [dict values $offsets]]
+  return [list [lindex $values 0] [lindex $values end]]
+}
+
+# Balance the port registers' clock arrivals around the mean. While the late
+# ones are further off than the early ones, the register tree below the gate
+# that clocks most registers gets a buffer at its root, which moves the mean;
+# then each leaf net with early port registers gets buffers for those alone.
+proc occ::balance_port_clocks { clock corner gate_name root_regexp band master } {
+  set port_pins [occ::port_registers]
+  set offsets [occ::port_clock_offsets $clock $corner $port_pins]
+  lassign [occ::offset_range $offsets] early late
+  puts [format "balance_port_clocks: %d port registers from %.3f to %.3f ns" [dict size $offsets] $early $late]
+
+  set gate_net [get_nets -of_objects [get_pins $gate_name/GCLK]]
+  for { set round 0 } { $round < 6 && $late + $early > 0.1 } { incr round } {
+    set roots {}
+    foreach pin [get_pins -of_objects $gate_net -filter "direction == input"] {
+      if { [regexp -- $root_regexp [get_full_name $pin]] } {
+        lappend roots $pin
+      }
+    }
+    insert_buffer -buffer_cell $master -net $gate_net -load_pins $roots \
+      -buffer_name port_balance_root$round -net_name port_balance_root$round
+    set trial [occ::port_clock_offsets $clock $corner $port_pins]
+    lassign [occ::offset_range $trial] trial_early trial_late
+    if { max(-$trial_early, $trial_late) >= max(-$early, $late) } {
+      occ::take_out_buffer port_balance_root$round
+      break
+    }
+    set offsets $trial
+    set early $trial_early
+    set late $trial_late
+    puts [format "balance_port_clocks: root buffer %d, port registers from %.3f to %.3f ns" $round $early $late]
+  }
+
+  for { set round 0 } { $round < 4 } { incr round } {
+    set by_net [dict create]
+    dict for { name offset } $offsets {
+      if { $offset < -$band } {
+        dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+      }
+    }
+    if { ![dict size $by_net] } {
+      break
+    }
+    set count 0
+    dict for { net pins } $by_net {
+      insert_buffer -buffer_cell $master -net [get_nets $net] -load_pins [get_pins $pins] \
+        -buffer_name port_balance_leaf${round}_$count -net_name port_balance_leaf${round}_$count
+      incr count
+    }
+    set offsets [occ::port_clock_offsets $clock $corner $port_pins]
+    lassign [occ::offset_range $offsets] early late
+    puts [format "balance_port_clocks: %d leaf buffers, port registers from %.3f to %.3f ns" $count $early $late]
+  }
+}
+
+# Undo one inserted buffer: its loads go back to its input net
+proc occ::take_out_buffer { name } {
+  set buffer [[occ::block] findInst $name]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] ne $buffer } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+# Place the registers that a macro's output pins drive right at those pins,
+# beyond the macro's halo on the side the pins face
+proc occ::registers_to_pins { macro_pattern pin_regexp halo } {
+  set block [occ::block]
+  set moved 0
+  foreach macro [occ::instances_of $macro_pattern] {
+    set box [$macro getBBox]
+    set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    foreach iterm [$macro getITerms] {
+      if { ![regexp -- $pin_regexp [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      lassign [occ::iterm_position $iterm] x y
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if { $inst eq $macro || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+          continue
+        }
+        set height [occ::um [[$inst getMaster] getHeight]]
+        set width [occ::um [[$inst getMaster] getWidth]]
+        if { [occ::dbu $y] < $middle } {
+          set target_y [expr { [occ::um [$box yMin]] - $halo - $height }]
+        } else {
+          set target_y [expr { [occ::um [$box yMax]] + $halo }]
+        }
+        $inst setLocation [occ::dbu [expr { $x - $width / 2 }]] [occ::dbu $target_y]
+        incr moved
+      }
+    }
+  }
+  puts "registers_to_pins: $moved registers placed at their pins"
+}
+
+# Parasitics as sign-off extracts them: its cut resistances, and the nominal
+# extraction's capacitance scaled for each corner ({corner scale ...}).
+# Extraction drops the router's patches from the wires, which detailed routing
+# then refuses (DRT-1010), so it runs on a copy in a session of its own.
+proc occ::read_signoff_parasitics { stem scales } {
+  write_db $stem.odb
+  set script [open $stem.tcl w]
+  puts $script "read_db $stem.odb"
+  foreach { layer ohms } { Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2 } {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $stem.spef"
+  close $script
+  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+  exec $openroad -no_init -no_splash -exit $stem.tcl > $stem.log 2>@1
+  file delete $stem.odb
+
+  set file [open $stem.spef]
+  set text [read $file]
+  close $file
+  set head [string range $text 0 4095]
+  foreach { corner scale } $scales {
+    regsub {\*C_UNIT 1 PF} $head "*C_UNIT $scale PF" scaled
+    set file [open $stem.$corner.spef w]
+    puts -nonewline $file $scaled
+    puts -nonewline $file [string range $text 4096 end]
+    close $file
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}
+
+# Each net's pins, and each instance's master and place, to find after an
+# edit the nets whose wires no longer fit
+proc occ::layout_state { } {
+  set state [dict create]
+  foreach net [[occ::block] getNets] {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    dict set state net [$net getName] [lsort $pins]
+  }
+  foreach inst [[occ::block] getInsts] {
+    dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Instances that an edit added or changed, by name
+proc occ::changed_instances { before } {
+  set changed {}
+  foreach inst [[occ::block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { ![dict exists $before inst $name] || [dict get $before inst $name] ne $now } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Remove the wires of nets whose pins changed, or whose instances moved
+proc occ::unroute_changed { before } {
+  set moved [dict create]
+  foreach name [occ::changed_instances $before] {
+    dict set moved $name 1
+  }
+  set count 0
+  foreach net [[occ::block] getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    set stale [expr { ![dict exists $before net [$net getName]] || [dict get $before net [$net getName]] ne $pins }]
+    foreach pin $pins {
+      if { [dict exists $moved [lindex $pin 0]] } {
+        set stale 1
+      }
+    }
+    if { $stale } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "unroute_changed: wires of $count nets removed"
+}
+
+# Legalize only what an edit added or changed: every other cell is locked meanwhile
+proc occ::place_changed { before } {
+  set changed [dict create]
+  foreach name [occ::changed_instances $before] {
+    dict set changed $name 1
+  }
+  set locked {}
+  foreach inst [[occ::block] getInsts] {
+    if { ![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "place_changed: [dict size $changed] cells legalized"
+}
+
+# Registers, latches, clock gates and ties end a cone; everything else is logic
+proc occ::is_logic { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    return 0
+  }
+  return [expr { ![regexp {^sg13g2_(s?df|dl|slgcp|lgcp|tie)} [$master getName]] }]
+}
+
+# The logic that serves only the given registers: every cell whose outputs all
+# end at those registers or at cells already taken, traced backwards from their inputs
+proc occ::exclusive_cone { registers } {
+  set taken [dict create]
+  foreach register $registers {
+    dict set taken [$register getName] 1
+  }
+  set work $registers
+  set cone {}
+  while { [llength $work] } {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { [llength [$net getBTerms]] } {
+        continue
+      }
+      foreach source [$net getITerms] {
+        if { ![$source isOutputSignal] } {
+          continue
+        }
+        set driver [$source getInst]
+        if { [dict exists $taken [$driver getName]] || ![occ::is_logic $driver] } {
+          continue
+        }
+        set only_ours 1
+        foreach output [$driver getITerms] {
+          if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+            continue
+          }
+          if { [llength [[$output getNet] getBTerms]] } {
+            set only_ours 0
+          }
+          foreach load [[$output getNet] getITerms] {
+            if { [$load isInputSignal] && ![dict exists $taken [[$load getInst] getName]] } {
+              set only_ours 0
+            }
+          }
+        }
+        if { $only_ours } {
+          dict set taken [$driver getName] 1
+          lappend cone $driver
+          lappend work $driver
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Keep instances inside a box (microns) during placement
+proc occ::fence { name box insts } {
+  set block [occ::block]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [occ::dbu $x0] [occ::dbu $y0] [occ::dbu $x1] [occ::dbu $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "fence %-12s (%7.1f %7.1f) to (%7.1f %7.1f): %d cells" $name {*}$box [llength $insts]]
+}
+
+# Registers loading a net that an instance pin drives, and registers driving
+# a net that an instance pin loads
+proc occ::registers_on { iterm } {
+  set found {}
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return {}
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if { $inst ne [$iterm getInst] && ![occ::is_logic $inst] && ![[$inst getMaster] isBlock] &&
+         [string match sg13g2_*df* [[$inst getMaster] getName]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# One tie cell for up to eight nearby loads in place of one for each. Loads
+# are taken in 40 um columns, south to north, and a group closes at eight
+# loads or 40 um from its first load; the kept tie moves to the group's middle.
+proc occ::share_ties { master } {
+  set block [occ::block]
+  set loads {}
+  foreach tie [occ::instances_of $master] {
+    set output ""
+    foreach iterm [$tie getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set output [$iterm getNet]
+      }
+    }
+    if { $output eq "" || [llength [$output getBTerms]] } {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      continue
+    }
+    lassign [occ::iterm_position [lindex $inputs 0]] x y
+    lappend loads [list [expr { int($x / 40.0) }] $y $x $tie [lindex $inputs 0]]
+  }
+  set before [llength $loads]
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 [lsort -real -index 1 $loads]] {
+    if { [llength $group] } {
+      set first [lindex $group 0]
+      if { [llength $group] == 8 || [lindex $load 0] != [lindex $first 0] ||
+           abs([lindex $load 1] - [lindex $first 1]) > 40.0 } {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  if { [llength $group] } {
+    lappend groups $group
+  }
+  foreach group $groups {
+    set kept [lindex $group 0 3]
+    set net [[lindex $group 0 4] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lassign $load column y x tie iterm
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      if { $tie eq $kept } {
+        continue
+      }
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+    set count [llength $group]
+    $kept setLocation [occ::dbu [expr { $sum_x / $count }]] [occ::dbu [expr { $sum_y / $count }]]
+  }
+  puts "share_ties: $master, $before loads on [llength $groups] ties"
+}
+
+# Place instances evenly along a line (microns), in the order of their
+# present positions along it, for detailed placement to legalize
+proc occ::spread_line { insts from to } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set order [lsort -real -index 1 [lmap inst $insts { list $inst [lindex [occ::along [occ::center $inst] $from $to] 1] }]]
+  set count [llength $order]
+  set k 0
+  foreach entry $order {
+    set t [expr { ($k + 0.5) / $count }]
+    [lindex $entry 0] setLocation [occ::dbu [expr { $x0 + $t * ($x1 - $x0) }]] [occ::dbu [expr { $y0 + $t * ($y1 - $y0) }]]
+    incr k
+  }
+}

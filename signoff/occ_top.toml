@@ -110,7 +110,7 @@ reason = "fail flags and failing-address logs are held stable after done and cap
 # Supply: six TopMetal2 taps per rail, three on the northernmost and three on
 # the southernmost strap of the rail, at a sixth, a half and five sixths of the width
 [power]
-sources.VDD = [["TopMetal2", 415.76, 64.26], ["TopMetal2", 1247.28, 64.26], ["TopMetal2", 2078.8, 64.26],
-               ["TopMetal2", 415.76, 3768.66], ["TopMetal2", 1247.28, 3768.66], ["TopMetal2", 2078.8, 3768.66]]
-sources.VSS = [["TopMetal2", 415.76, 26.46], ["TopMetal2", 1247.28, 26.46], ["TopMetal2", 2078.8, 26.46],
-               ["TopMetal2", 415.76, 3730.86], ["TopMetal2", 1247.28, 3730.86], ["TopMetal2", 2078.8, 3730.86]]
+sources.VDD = [["TopMetal2", 428.36, 64.26], ["TopMetal2", 1285.08, 64.26], ["TopMetal2", 2141.8, 64.26],
+               ["TopMetal2", 428.36, 3768.66], ["TopMetal2", 1285.08, 3768.66], ["TopMetal2", 2141.8, 3768.66]]
+sources.VSS = [["TopMetal2", 428.36, 26.46], ["TopMetal2", 1285.08, 26.46], ["TopMetal2", 2141.8, 26.46],
+               ["TopMetal2", 428.36, 3730.86], ["TopMetal2", 1285.08, 3730.86], ["TopMetal2", 2141.8, 3730.86]]

@@ -4,3 +4,8 @@ set scan_timing 0
 set scan_budget 2.0
 set case_values {}
 source constraints/occ_top/occ_top.tcl
+
+# The tester holds scan_en for a whole 40 ns shift or capture cycle, as the
+# shift and capture modes time it, so the flow gives its tree that much
+# instead of the core period and the core-to-host crossing bound
+set_max_delay 34.0 -from [get_ports scan_en]

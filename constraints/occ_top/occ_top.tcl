@@ -64,6 +64,12 @@ set_input_delay {*}$jtag -max 50.0 [get_ports {tms tdi trst_n}]
 set_input_delay {*}$jtag -min 0.0 [get_ports {tms tdi trst_n}]
 set_output_delay {*}$jtag -clock_fall -max 50.0 [get_ports tdo]
 set_output_delay {*}$jtag -clock_fall -min 0.0 [get_ports tdo]
+# The falling-edge TAP registers (instruction, tdo, MBIST control) hold their
+# reset values in Test-Logic-Reset and first change in an update state, so the
+# release of TRST* is checked against them one tck period after the first falling edge
+set_multicycle_path -setup 2 -from [get_ports trst_n] -fall_to [get_clocks tck]
+# Removal stays at the first falling edge
+set_multicycle_path -hold 1 -from [get_ports trst_n] -fall_to [get_clocks tck]
 
 # Scan and test controls, south, from the tester on core_clk
 set test_inputs [get_ports {scan_in[*] scan_en test_mode}]

@@ -10,9 +10,12 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(OCC_ROOT)/constraints/occ_lane/views.sdc
 
+# A routed lane is extracted as sign-off extracts it, with the corner's capacitance
 set stage [string index $stem 0]
-if { $stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef] } {
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+if { $stage >= 6 } {
+  source $::env(OCC_FLOW)/lib.tcl
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  occ::read_signoff_parasitics $::env(RESULTS_DIR)/abstract_$corner [list $corner $scale]
 } else {
   estimate_parasitics -placement
 }

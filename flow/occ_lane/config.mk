@@ -46,6 +46,7 @@ export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) \
   $(shell echo "$(LANE_WIDTH) - $(LANE_MARGIN)" | bc) $(shell echo "$(LANE_HEIGHT) - $(LANE_MARGIN)" | bc)
 export MAKE_TRACKS = $(OCC_FLOW)/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(OCC_LANE)/layer_rc.tcl
 export FASTROUTE_TCL = $(OCC_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -67,11 +68,14 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(OCC_LANE)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(OCC_FLOW)/global_route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(OCC_LANE)/route_eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 

@@ -2,6 +2,11 @@
 # its result, each within its own cells, and their pins follow them
 source $::env(OCC_FLOW)/lib.tcl
 
+# Read registers right at the SRAMs' read data pins, beyond the 10 um halo,
+# so that each pin drives a short net (the pins may drive 64 fF). They move
+# before the chains are ordered, so that the order sees them where they stay.
+occ::registers_to_pins RM_IHPSG13_2P_* {^B_DOUT\[} 10.0
+
 set chain_count 8
 set column_width 75.0
 

@@ -52,7 +52,7 @@ export REMOVE_ABC_BUFFERS = 1
 # a north band for the list SRAMs and a south band for the TAP and scan ports
 export LANE_WIDTH = 2116.8
 export LANE_HEIGHT = 846.72
-export WEST_COLUMN ?= 226.56
+export WEST_COLUMN ?= 302.16
 export EAST_COLUMN ?= 151.2
 export NORTH_BAND ?= 287.28
 export SOUTH_BAND ?= 83.16
@@ -68,18 +68,20 @@ export MAKE_TRACKS = $(OCC_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(OCC_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export POST_FLOORPLAN_TCL = $(OCC_TOP)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(OCC_TOP)/post_floorplan.tcl
+export STAGING_WIDTH ?= 90
+export COMBINER_HEIGHT ?= 800
 export IO_CONSTRAINTS = $(OCC_TOP)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(OCC_TOP)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(OCC_FLOW)/rows.tcl
 export PDN_TCL = $(OCC_TOP)/pdn.tcl
+export POST_PDN_TCL = $(OCC_TOP)/pdn_straps.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OCC_TOP)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(OCC_TOP)/scan_reorder.tcl
+export POST_GLOBAL_PLACE_TCL = $(OCC_TOP)/post_place.tcl
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY ?= 0.45
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -90,6 +92,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(OCC_FLOW)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(OCC_TOP)/global_route_layers.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

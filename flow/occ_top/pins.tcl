@@ -27,10 +27,22 @@ occ::spread_pins $registers north [expr { $middle + 20.0 }] [expr { $middle + 50
 set labels [concat label_valid [occ::bus_ports label_data]]
 occ::spread_pins $labels east [expr { $height / 2.0 - 40.0 }] [expr { $height / 2.0 + 40.0 }]
 
-# South edge: scan pins under the west column and the lowest lane's west end, TAP and test controls east of them
-set scan_pins {}
+# South edge: the scan pins of chains that return down the west column lie
+# under it, with the test controls beside them. Chains through u_lane0 return
+# along the north band and down the east column, so their scan outputs lie
+# under the east column, with the TAP beside them near the lanes' MBIST status.
+set east_column [expr { $west_column + $::env(LANE_WIDTH) }]
+set west_scan {}
+set east_scan {}
 for { set chain 0 } { $chain < 32 } { incr chain } {
-  lappend scan_pins scan_in\[$chain\] scan_out\[$chain\]
+  lappend west_scan scan_in\[$chain\]
+  if { $chain < 8 } {
+    lappend east_scan scan_out\[$chain\]
+  } else {
+    lappend west_scan scan_out\[$chain\]
+  }
 }
-occ::spread_pins $scan_pins south 20.0 [expr { $west_column + 300.0 }]
-occ::spread_pins {scan_en test_mode trst_n tck tms tdi tdo} south [expr { $west_column + 320.0 }] [expr { $west_column + 400.0 }]
+occ::spread_pins $west_scan south 12.0 [expr { $west_column - 12.0 }]
+occ::spread_pins {scan_en test_mode} south [expr { $west_column + 4.0 }] [expr { $west_column + 12.0 }]
+occ::spread_pins $east_scan south [expr { $east_column + 12.0 }] [expr { $width - 12.0 }]
+occ::spread_pins {trst_n tck tms tdi tdo} south [expr { $east_column - 60.0 }] [expr { $east_column - 10.0 }]

@@ -13,4 +13,9 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
+
+# Flops without a reset of their own hold it through a tie cell each
+occ::share_ties sg13g2_tiehi
+occ::share_ties sg13g2_tielo
+
 stitch_top_chains
