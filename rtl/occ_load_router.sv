@@ -8,7 +8,7 @@ module occ_load_router
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                flush,
+  input  logic [LANES-1:0]                    flush,
 
   input  logic                                beat_valid,
   input  logic [BEAT_WORDS*32-1:0]            beat_data,
@@ -120,10 +120,10 @@ module occ_load_router
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-    end else if (flush) begin
-      stage_valid <= '0;
     end else begin
-      stage_valid <= channel_write;
+      for (int c = 0; c < CHANNELS; c++) begin
+        stage_valid[c] <= channel_write[c] && !flush[c / FIELDS];
+      end
     end
   end
 
@@ -135,24 +135,22 @@ module occ_load_router
       end
       full <= '0;
       fill_half <= 1'b0;
-    end else if (flush) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        write_index[c] <= '0;
-      end
-      full <= '0;
-      fill_half <= 1'b0;
-    end else if (block_start || field_drop) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        write_index[c] <= '0;
-      end
-      full <= '0;
-      fill_half <= fill_half ^ block_start;
     end else begin
+      // Each lane's channels are cleared by that lane's copy of the flush
       for (int c = 0; c < CHANNELS; c++) begin
-        if (channel_write[c]) begin
+        if (flush[c / FIELDS] || block_start || field_drop) begin
+          write_index[c] <= '0;
+          full[c] <= 1'b0;
+        end else if (channel_write[c]) begin
           write_index[c] <= channel_window_start[c] ? INDEX_BITS'(1) : write_index[c] + 1'b1;
           full[c] <= !channel_window_start[c] && write_index[c] == LAST_INDEX;
         end
+      end
+
+      if (flush[0]) begin
+        fill_half <= 1'b0;
+      end else if (block_start) begin
+        fill_half <= !fill_half;
       end
     end
   end
@@ -165,7 +163,7 @@ module occ_load_router
       discard <= 1'b1;
       block_first <= 1'b0;
       block_field <= 2'b00;
-    end else if (flush || field_drop) begin
+    end else if (flush[0] || field_drop) begin
       discard <= 1'b1;
       block_first <= 1'b0;
     end else begin

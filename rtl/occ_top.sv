@@ -131,13 +131,79 @@ module occ_top
   // The datapath stays clear until the MBIST exit steps have released mem_hold, not only while
   // bist_enable is high. Otherwise the first list entries and load words after MBIST would be counted
   // while the held SRAM ports drop their writes.
+  // Every region that the flush clears has its own registered copy, placed beside that region,
+  // since one net from the south band to the fill tracking beside every lane missed the clock.
   assign datapath_flush = bist_enable || mem_hold;
+
+  (* keep *) logic flush_input_q;
+  (* keep *) logic flush_lane0_q;
+  (* keep *) logic flush_lane1_q;
+  (* keep *) logic flush_lane2_q;
+  (* keep *) logic flush_lane3_q;
+  (* keep *) logic flush_sequencer_q;
+  (* keep *) logic flush_store_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      flush_input_q <= 1'b0;
+    end else begin
+      flush_input_q <= datapath_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      flush_lane0_q <= 1'b0;
+    end else begin
+      flush_lane0_q <= datapath_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      flush_lane1_q <= 1'b0;
+    end else begin
+      flush_lane1_q <= datapath_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      flush_lane2_q <= 1'b0;
+    end else begin
+      flush_lane2_q <= datapath_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      flush_lane3_q <= 1'b0;
+    end else begin
+      flush_lane3_q <= datapath_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      flush_sequencer_q <= 1'b0;
+    end else begin
+      flush_sequencer_q <= datapath_flush;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      flush_store_q <= 1'b0;
+    end else begin
+      flush_store_q <= datapath_flush;
+    end
+  end
 
   // Load distributor
   occ_load_input u_load_input (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(datapath_flush),
+    .flush(flush_input_q),
     .load_valid(load_valid),
     .load_ready(load_ready),
     .load_data(load_data),
@@ -153,7 +219,7 @@ module occ_top
   occ_load_router u_load_router (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(datapath_flush),
+    .flush({flush_lane3_q, flush_lane2_q, flush_lane1_q, flush_lane0_q}),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_tag(beat_tag),
@@ -175,7 +241,7 @@ module occ_top
   occ_block_sequencer u_sequencer (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(datapath_flush),
+    .flush(flush_sequencer_q),
     .all_full(all_full),
     .fill_half(fill_half),
     .block_first(block_first),
@@ -199,7 +265,7 @@ module occ_top
   occ_cand_store u_cand_store (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .flush(datapath_flush),
+    .flush(flush_store_q),
     .test_mode(test_mode),
     .cand_valid(cand_valid),
     .cand_ready(cand_ready),
