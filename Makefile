@@ -26,10 +26,10 @@ FLOW_COMMON = flow/lib.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/rows.tcl
 
 LANE_SYNTH_INPUTS = $(wildcard constraints/occ_lane/*)
 LANE_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_lane/config.mk flow/occ_lane/scan_replace.tcl flow/occ_lane/pins.tcl
-LANE_PLACE_INPUTS = flow/occ_lane/scan_stitch.tcl
+LANE_PLACE_INPUTS = flow/occ_lane/scan_stitch.tcl flow/occ_lane/layer_rc.tcl
 LANE_REORDER_INPUTS = flow/occ_lane/scan_reorder.tcl
 LANE_CTS_INPUTS = flow/post_cts.tcl flow/occ_lane/post_cts.tcl
-LANE_ROUTE_INPUTS = flow/global_route_layers.tcl
+LANE_ROUTE_INPUTS = flow/global_route_layers.tcl flow/occ_lane/route_eco.tcl
 
 TOP_SYNTH_INPUTS = $(wildcard constraints/occ_top/*)
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_floorplan.tcl \
