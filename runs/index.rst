@@ -75,6 +75,17 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0 router markers
      - 37,343 / 61.5%
      - :doc:`lane-3`
+   * - lane-5
+     - c08e130
+     - lane
+     - routed, GDS, whole sign-off
+     - +0.055 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 37,268 / 61.3%
+     - :doc:`lane-5`
    * - top-1
      - 5540588
      - top

@@ -9,10 +9,12 @@ window SRAMs and is hardened once and placed four times, and `occ_top`, which ho
 lanes, the load distributor, the candidate store with two 512x64 SRAMs, the combiner and
 classifier, the register port, the TAP and an MBIST controller.
 
-![occ_lane, routed (run lane-4)](runs/img/occ_lane_final.png)
+![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
-The design is **not signed off**. The lane is routed to GDS; the top is placed. What stands
-open is listed under [Status](#status) and in `signoff/pending`.
+The design is **not signed off**. The lane is routed to GDS and passed every check of the
+sign-off command that judges the design in run lane-5 (its verdict then was still FAIL on stale
+open rows and an empty record; the record run follows). The top is placed but not routed. What
+stands open is listed under [Status](#status) and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -20,19 +22,20 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: flow +0.35 ns at the final route; sign-off -1.13 ns (run lane-3) | lane-4, lane-3 sign-off; 5540588 |
-| throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, 6d766af |
-| latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, 6d766af |
-| MBIST run | within 50,000 core cycles | 6,383 cycles on RTL through the TAP; final netlists not run yet | bench mbist, 6d766af |
-| cells, lane | about 17,000 | 27,230 synthesized, 35,354 placed (5,673 flops) | lane-3, 617c7ae |
-| cells, top | about 10,000 | 17,838 synthesized with lanes and SRAMs as instances | top-1, 5540588 |
-| lane utilization | 52% | 52.6% at global placement | lane-3 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -1.15 ns at placement (best run) | lane-5, c08e130; top-9 |
+| throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 |
+| latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
+| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist (gate-level bench) | lane-5 sign-off |
+| cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
+| cells, top | about 10,000 planned | 17,300 at global placement (lanes and SRAMs as instances) | top-10 |
+| lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
-| channels between lanes | at most 25 um | 15.12 um | top-1 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 8 chains of 709 to 711, longest hop 152.3 um; top: 739 to 741, hops up to 5,450 um (open) | lane-4, top-1 |
-| static IR drop | lane 0.3%, top 1.3% | lane: sign-off passed (run lane-3); top: not run | lane-3 sign-off |
-| hold buffers | under 10% of cell area | not measured yet | |
-| mutants, coverage | bars of the sign-off command | top passes; lane 25/30 and 13/20 (open) | 6d766af |
+| channels between lanes | at most 25 um | 15.1 um | top-10 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 734 to 747 (1.7%), hops up to 2,762 um (open) | lane-5, top-10 |
+| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top not run | lane-5 |
+| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells) | lane-5, `scripts/check_targets.tcl` |
+| DRC, LVS, antennas | clean | lane clean | lane-5 sign-off |
+| mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20) | b511d83 |
 
 ## Building and testing
 
@@ -67,11 +70,13 @@ must fail.
 
 ## Status
 
-Closed so far: full-size RTL of both levels; the testbench's twelve runs on RTL; the lane
-through routing with clean routing, LVS, antennas and grid; early sign-off of both levels.
+Closed: full-size RTL of both levels; the testbench's twelve runs on RTL and, for the lane, on its
+synthesized and final netlists; coverage and mutants at both levels; the lane through routing,
+GDS and every sign-off check that judges it (run lane-5).
 
-Open, with figures in `signoff/pending` and `runs/`:
-- lane sign-off: setup on extracted parasitics, slew and capacitance, skew of the port registers;
-- lane mutants below their bars;
-- the top's scan hops, routing congestion, clock tree and routing;
-- the final-netlist MBIST and scan simulations, and flat timing across the hierarchy.
+Open, with figures in `runs/`:
+- the lane's sign-off verdict waits for its record run and a committed `runs/signoff.csv`;
+- the top's placed timing (-1.15 ns at best against the -0.43 ns aimed at for placement) and its
+  global-route overflow (236 at best), its scan hops (DR-20), clock tree, routing and sign-off;
+- the top-level MBIST and scan simulations on final netlists, and flat timing across the hierarchy
+  (no script yet).
