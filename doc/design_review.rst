@@ -185,8 +185,11 @@ fixes, and DR-20 from the first placement of the top. A later change to the arch
      - With both legs of every chain in the west column, no chain passes the
        732 scan cells of the north band or the 253 of the east column, so the
        first top placement stitched them with hops of up to 5,450 um.
-     - Open. The chains of lanes 0 and 1 are to leave their lanes through the north
-       band and return down the east column to ``scan_out`` pins on the east part
-       of the south edge, with the chains of lanes 2 and 3 taking more of the west
-       column so that all 32 stay within 2%.
+     - Open. Chains through ``u_lane0`` now return along the north band and down
+       the east column to ``scan_out`` pins under it, and chains through
+       ``u_lane1`` loop along the north band, so every scan cell is on a chain and
+       the 32 lengths are within 1.7%. Below the combiner the east column holds
+       only the 84 error registers, about 10 in each 200 um, so hops still reach
+       2,762 um (run top-10). The combiner's threshold and working registers are
+       to be spread along the east column, so that 16 chains can come down it.
      - floorplan check at top placement

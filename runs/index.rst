@@ -97,3 +97,14 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - \-
      - 18,932 / 17.7%
      - :doc:`top-1`
+   * - top-2 to top-10
+     - c08e130
+     - top
+     - global placement, global-route probes
+     - -1.15 after repair (top-9)
+     - -162 (top-9)
+     - 0.00
+     - 236 (top-7, full route)
+     - \-
+     - 17,300 / 14.6% (top-10)
+     - :doc:`top-2`
