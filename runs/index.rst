@@ -30,7 +30,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - \-
      - \-
      - W = 32: 17,586; W = 16: 12,130 (no ties, no buffers)
-     - :doc:`synth-width`
+     - `synth-width <synth-width.rst>`__
    * - lane-1
      - 808f645
      - lane
@@ -41,7 +41,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - not routed
      - \-
      - 37,569 / 69.2%
-     - :doc:`lane-1`
+     - `lane-1 <lane-1.rst>`__
    * - lane-2
      - 808f645
      - lane
@@ -52,7 +52,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0
      - \-
      - 37,737 / 55.1%
-     - :doc:`lane-2`
+     - `lane-2 <lane-2.rst>`__
    * - lane-3
      - 617c7ae
      - lane
@@ -63,7 +63,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0
      - 0 router markers
      - 37,206 / 61.4% after CTS
-     - :doc:`lane-3`
+     - `lane-3 <lane-3.rst>`__
    * - lane-4
      - 5540588
      - lane
@@ -74,7 +74,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0
      - 0 router markers
      - 37,343 / 61.5%
-     - :doc:`lane-3`
+     - `lane-3 <lane-3.rst>`__
    * - lane-5
      - c08e130
      - lane
@@ -85,7 +85,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0
      - 0 (KLayout deck)
      - 37,268 / 61.3%
-     - :doc:`lane-5`
+     - `lane-5 <lane-5.rst>`__
    * - top-1
      - 5540588
      - top
@@ -96,7 +96,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - heavy (stopped)
      - \-
      - 18,932 / 17.7%
-     - :doc:`top-1`
+     - `top-1 <top-1.rst>`__
    * - top-2 to top-10
      - c08e130
      - top
@@ -107,4 +107,4 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 236 (top-7, full route)
      - \-
      - 17,300 / 14.6% (top-10)
-     - :doc:`top-2`
+     - `top-2 <top-2.rst>`__
