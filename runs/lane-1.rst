@@ -1,6 +1,6 @@
-=====================================
+===================================
 lane-1: first placement of the lane
-=====================================
+===================================
 
 The first full-size placement of ``occ_lane`` (RTL of commit 808f645, outline 1980 x 792 um from
 the plan, density 0.60) missed the clock by far and came out denser than planned.

@@ -1,6 +1,6 @@
-=========================================
+===========================================
 lane-2: outline resized for 52% utilization
-=========================================
+===========================================
 
 From lane-1 the standard cells take 565,612 um2 at placement. At 52% the free rows must be
 1,087,715 um2; the SRAMs and their halos take 654,700 um2, so the core is 1,742,415 um2 and, at

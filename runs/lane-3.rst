@@ -1,6 +1,6 @@
-======================================
+==================================
 lane-3 and lane-4: the lane to GDS
-======================================
+==================================
 
 With the one-hot selects of commit 617c7ae the lane was taken through clock tree, routing and
 GDS (lane-3), then again with setup, slew and capacitance margins in the flow (lane-4).

@@ -1,6 +1,6 @@
-===============================================
+==============================================
 lane-5: the lane closed on sign-off parasitics
-===============================================
+==============================================
 
 Run lane-4 met timing in the flow (+0.35 ns) but missed at sign-off. Three causes were found and
 fixed in the flow (commits c08e130 and later); the lane RTL did not change.

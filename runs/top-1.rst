@@ -1,6 +1,6 @@
-===============================
+=================================
 top-1: first placement of the top
-===============================
+=================================
 
 The top was synthesized against the lane's views (the lane as a macro), floorplanned at
 2494.56 x 3802.68 um with the lanes stacked at x = 226.56 um and 15.12 um channels, and placed.

@@ -1,6 +1,6 @@
-==================================================
+=====================================================
 top-2 to top-10: routing congestion and placed timing
-==================================================
+=====================================================
 
 Run top-1's global route overflowed heavily. We binned the congestion report of a short probe
 route and looked at the placement picture. Of 26,000 overflowing edges, 17,000 lay over the
