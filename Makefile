@@ -31,13 +31,13 @@ LANE_REORDER_INPUTS = flow/occ_lane/scan_reorder.tcl
 LANE_CTS_INPUTS = flow/post_cts.tcl flow/occ_lane/post_cts.tcl
 LANE_ROUTE_INPUTS = flow/global_route_layers.tcl flow/occ_lane/route_eco.tcl
 
-TOP_SYNTH_INPUTS = $(wildcard constraints/occ_top/*)
+TOP_SYNTH_INPUTS = $(wildcard constraints/occ_top/*) flow/occ_top/synth_keep.tcl
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_floorplan.tcl \
   flow/occ_top/scan_replace.tcl flow/occ_top/regions.tcl flow/occ_top/pins.tcl flow/occ_top/macros.tcl \
   flow/occ_top/pdn.tcl flow/occ_top/pdn_straps.tcl
 TOP_REORDER_INPUTS = flow/occ_top/post_place.tcl flow/occ_top/spread_registers.tcl flow/occ_top/scan_reorder.tcl \
   flow/occ_top/scan_chains.tcl
-TOP_CTS_INPUTS = flow/post_cts.tcl
+TOP_CTS_INPUTS = flow/post_cts.tcl flow/occ_top/post_cts.tcl
 TOP_ROUTE_INPUTS = flow/occ_top/global_route_layers.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract
@@ -95,6 +95,12 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	@$(call restart,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_REORDER_INPUTS))
 	$(TOP) 3_3_place_gp
+
+# Placed timing of the top is judged after the flow's timing repair at placement,
+# a step of its own that the clock tree does not start from
+.PHONY: top-place-timing
+top-place-timing: top-place
+	$(TOP) place place_repair_timing
 
 top-cts: top-place
 	@$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS))

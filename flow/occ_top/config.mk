@@ -47,6 +47,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(OCC_TOP)/synth_keep.tcl
 
 # Floorplan: lanes stacked north to south between a west and an east column,
 # a north band for the list SRAMs and a south band for the TAP and scan ports
@@ -87,7 +88,7 @@ export PLACE_DENSITY ?= 0.45
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(OCC_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(OCC_TOP)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
