@@ -108,3 +108,14 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - \-
      - 17,300 / 14.6% (top-10)
      - `top-2 <top-2.rst>`__
+   * - top-12 to top-15
+     - 4df6ab3
+     - top
+     - placement with repair, global route
+     - -0.35 after repair (top-12)
+     - -0.84 (top-12)
+     - 0.00
+     - 14,646 (top-12, full route)
+     - \-
+     - 21,066 / 16.9% (top-12)
+     - `top-12 <top-12.rst>`__

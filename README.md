@@ -22,12 +22,12 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -1.15 ns at placement (best run) | lane-5, c08e130; top-9 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -0.35 ns at placement after repair, not routed | lane-5, c08e130; top-12, 4df6ab3 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist (gate-level bench) | lane-5 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,300 at global placement (lanes and SRAMs as instances) | top-10 |
+| cells, top | about 10,000 planned | 17,117 at global placement, 21,066 after repair (lanes and SRAMs as instances) | top-12 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10 |
@@ -76,7 +76,8 @@ GDS and every sign-off check that judges it (run lane-5).
 
 Open, with figures in `runs/`:
 - the lane's sign-off verdict waits for its record run and a committed `runs/signoff.csv`;
-- the top's placed timing (-1.15 ns at best against the -0.43 ns aimed at for placement) and its
-  global-route overflow (236 at best), its scan hops (DR-20), clock tree, routing and sign-off;
+- the top's global-route overflow (14,646 in the arrangement that times at -0.35 ns, 236 in one
+  that timed at -6.1 ns before the flush copies), its scan hops (DR-20), clock tree, routing and
+  sign-off;
 - the top-level MBIST and scan simulations on final netlists, and flat timing across the hierarchy
   (no script yet).
