@@ -82,8 +82,9 @@ that judges the design, DRC included:
   drc: 0 markers (the SRAMs are the kit's black boxes; density was not checked)
 
 It still printed SIGNOFF FAIL, only because rows of ``signoff/pending`` that no longer covered a
-miss were still there, and record was open with no row in ``runs/signoff.csv``. Both were then
-settled and the lane was run again with ``--record``.
+miss were still there, and record was open with no row in ``runs/signoff.csv``. With those rows
+gone, ``signoff run signoff/occ_lane.toml --record`` on the same database gave SIGNOFF PASS
+(28 checks passed, nothing open; excerpt in ``runs/excerpts/occ_lane_signoff.txt``).
 
 Left with thin margins: setup +0.055 ns on the window column select of field 3, and the latest
 port register (a scan lockup latch) 0.355 ns from the mean against the 0.5 bar. The write ports'

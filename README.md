@@ -11,10 +11,10 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
-The design is **not signed off**. The lane is routed to GDS and passed every check of the
-sign-off command that judges the design in run lane-5 (its verdict then was still FAIL on stale
-open rows and an empty record; the record run follows). The top is placed but not routed. What
-stands open is listed under [Status](#status) and in `signoff/pending`.
+The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
+lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
+excerpt in `runs/excerpts/occ_lane_signoff.txt`). The top is placed but not routed. What stands open is
+listed under [Status](#status).
 
 ## Targets and measured results
 
@@ -71,11 +71,10 @@ must fail.
 ## Status
 
 Closed: full-size RTL of both levels; the testbench's twelve runs on RTL and, for the lane, on its
-synthesized and final netlists; coverage and mutants at both levels; the lane through routing,
-GDS and every sign-off check that judges it (run lane-5).
+synthesized and final netlists; coverage and mutants at both levels; `occ_lane` signed off
+(SIGNOFF PASS, run lane-5, figures in `runs/signoff.csv`).
 
 Open, with figures in `runs/`:
-- the lane's sign-off verdict waits for its record run and a committed `runs/signoff.csv`;
 - the top's global-route overflow (14,646 in the arrangement that times at -0.35 ns, 236 in one
   that timed at -6.1 ns before the flush copies), its scan hops (DR-20), clock tree, routing and
   sign-off;
