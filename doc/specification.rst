@@ -539,7 +539,7 @@ Budgets
      - lane 1.50% of cell area (run lane-5)
    * - scan
      - 32 chains within 2%, no hop over 200 um, lockups
-     - lane 708 to 710 a chain, hops up to 174 um (run lane-5); top 734 to 747, hops up to 2,762 um (open, run top-10)
+     - lane 709 to 711 a chain, hops up to 174 um (run lane-5, check_floorplan); top 734 to 747, hops up to 2,762 um (open, run top-10)
    * - lane outline
      - 2.5:1 at 52% utilization
      - 2116.8 x 846.72 um, 52.6% (run lane-3)
