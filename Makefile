@@ -36,6 +36,7 @@ TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_f
   flow/occ_top/scan_replace.tcl flow/occ_top/regions.tcl flow/occ_top/pins.tcl flow/occ_top/macros.tcl \
   flow/occ_top/pdn.tcl flow/occ_top/pdn_straps.tcl
 TOP_REORDER_INPUTS = flow/occ_top/post_place.tcl flow/occ_top/spread_registers.tcl flow/occ_top/scan_reorder.tcl \
+  flow/occ_top/spine_buffers.tcl \
   flow/occ_top/scan_chains.tcl
 TOP_CTS_INPUTS = flow/post_cts.tcl flow/occ_top/post_cts.tcl
 TOP_ROUTE_INPUTS = flow/occ_top/global_route_layers.tcl

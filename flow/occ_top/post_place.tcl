@@ -12,3 +12,4 @@ foreach region [$block getRegions] {
 
 source $::env(OCC_FLOW)/occ_top/spread_registers.tcl
 source $::env(OCC_FLOW)/occ_top/scan_reorder.tcl
+source $::env(OCC_FLOW)/occ_top/spine_buffers.tcl
