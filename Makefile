@@ -26,10 +26,10 @@ FLOW_COMMON = flow/lib.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/rows.tcl
 
 LANE_SYNTH_INPUTS = $(wildcard constraints/occ_lane/*)
 LANE_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_lane/config.mk flow/occ_lane/scan_replace.tcl flow/occ_lane/pins.tcl
-LANE_PLACE_INPUTS = flow/occ_lane/scan_stitch.tcl flow/occ_lane/layer_rc.tcl
+LANE_PLACE_INPUTS = flow/occ_lane/scan_stitch.tcl flow/layer_rc.tcl
 LANE_REORDER_INPUTS = flow/occ_lane/scan_reorder.tcl
 LANE_CTS_INPUTS = flow/post_cts.tcl flow/occ_lane/post_cts.tcl
-LANE_ROUTE_INPUTS = flow/global_route_layers.tcl flow/occ_lane/route_eco.tcl
+LANE_ROUTE_INPUTS = flow/global_route_layers.tcl flow/route_eco.tcl
 
 TOP_SYNTH_INPUTS = $(wildcard constraints/occ_top/*) flow/occ_top/synth_keep.tcl
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_floorplan.tcl \
@@ -38,8 +38,9 @@ TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_f
 TOP_REORDER_INPUTS = flow/occ_top/post_place.tcl flow/occ_top/spread_registers.tcl flow/occ_top/scan_reorder.tcl \
   flow/occ_top/spine_buffers.tcl \
   flow/occ_top/scan_chains.tcl
-TOP_CTS_INPUTS = flow/post_cts.tcl flow/occ_top/post_cts.tcl
-TOP_ROUTE_INPUTS = flow/occ_top/global_route_layers.tcl
+TOP_CTS_INPUTS = flow/post_cts.tcl flow/occ_top/post_cts.tcl flow/occ_top/clock_trunk.tcl flow/occ_top/clock_balance.tcl
+TOP_ROUTE_INPUTS = flow/occ_top/pre_route.tcl flow/occ_top/lane_antennas.tcl flow/occ_top/global_route_layers.tcl \
+  flow/layer_rc.tcl flow/route_eco.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top
@@ -103,7 +104,10 @@ top-place: top-floorplan
 top-place-timing: top-place
 	$(TOP) place place_repair_timing
 
-top-cts: top-place
+# The tree starts from the placement as the flow's timing repair left it
+top-cts: top-place-timing
+	cmp -s $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb || \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	@$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS))
 	$(TOP) cts
 

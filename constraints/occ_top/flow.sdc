@@ -9,3 +9,7 @@ source constraints/occ_top/occ_top.tcl
 # shift and capture modes time it, so the flow gives its tree that much
 # instead of the core period and the core-to-host crossing bound
 set_max_delay 34.0 -from [get_ports scan_en]
+
+# test_mode is static within every mode, set before the first clock, so the
+# flow bounds its paths by the same shift cycle instead of the core period
+set_max_delay 34.0 -from [get_ports test_mode]

@@ -46,7 +46,7 @@ export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) \
   $(shell echo "$(LANE_WIDTH) - $(LANE_MARGIN)" | bc) $(shell echo "$(LANE_HEIGHT) - $(LANE_MARGIN)" | bc)
 export MAKE_TRACKS = $(OCC_FLOW)/make_tracks.tcl
-export LAYER_PARASITICS_FILE = $(OCC_LANE)/layer_rc.tcl
+export LAYER_PARASITICS_FILE = $(OCC_FLOW)/layer_rc.tcl
 export FASTROUTE_TCL = $(OCC_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -75,7 +75,7 @@ export CAP_MARGIN = 20
 
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(OCC_FLOW)/global_route_layers.tcl
-export POST_DETAIL_ROUTE_TCL = $(OCC_LANE)/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(OCC_FLOW)/route_eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 

@@ -66,6 +66,7 @@ export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) \
   $(shell echo "$(WEST_COLUMN) + $(LANE_WIDTH) + $(EAST_COLUMN) - $(TOP_MARGIN)" | bc) \
   $(shell echo "$(SOUTH_BAND) + 4 * $(LANE_HEIGHT) + 3 * $(LANE_CHANNEL) + $(NORTH_BAND) - $(TOP_MARGIN)" | bc)
 export MAKE_TRACKS = $(OCC_FLOW)/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(OCC_FLOW)/layer_rc.tcl
 export FASTROUTE_TCL = $(OCC_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -84,7 +85,8 @@ export POST_GLOBAL_PLACE_TCL = $(OCC_TOP)/post_place.tcl
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY ?= 0.45
 
-# Clock tree
+# Clock tree: an own trunk to a tap per region, trees below the taps
+export PRE_CTS_TCL = $(OCC_TOP)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,6 +95,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(OCC_TOP)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(OCC_TOP)/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(OCC_FLOW)/route_eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -1,4 +1,6 @@
-# The common steps after the tree: constraints read again, timing repair
+# Taps and lanes balanced, then the common steps after the tree: constraints
+# read again, timing repair
+source $::env(OCC_FLOW)/occ_top/clock_balance.tcl
 source $::env(OCC_FLOW)/post_cts.tcl
 
 # Timing repair can leave a string of rebuffer cells on a long path that it

@@ -1,0 +1,94 @@
+# Core clock taps and lane pins balanced after the tree
+#
+# Each tap's registers and each lane's own registers should see the clock at
+# the same time. A lane's registers come the lane's insertion delay (its
+# Liberty view's max_clock_tree_path) after its pin. Delay cells go in front
+# of every tap and lane pin that is early, one at a time, until each is within
+# the band of the latest.
+source $::env(OCC_FLOW)/lib.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(OCC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set lane_views [file dirname [lindex [regexp -inline {\S*occ_lane_slow\.lib} $::env(ADDITIONAL_SLOW_LIBS)] 0]]
+set view [open $lane_views/occ_lane_slow.lib]
+set text [read $view]
+close $view
+if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> ::lane_insertion] } {
+  utl::error FLW 20 "no max_clock_tree_path in $lane_views/occ_lane_slow.lib"
+}
+puts "clock_balance: lane insertion delay $::lane_insertion ns"
+
+# Mean arrival of a tap's registers, or of a lane's, at the slow corner
+proc occ::sink_arrival { point } {
+  if { [string match u_lane* $point] } {
+    return [expr { [get_property [get_pins $point/core_clk] arrival_max_rise] + $::lane_insertion }]
+  }
+  set total 0.0
+  set count 0
+  set work [list [get_nets clock_tap_${point}_net]]
+  while { [llength $work] } {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if { [string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] } {
+        lappend work [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+      } else {
+        set arrival [get_property $pin arrival_max_rise]
+        if { $arrival ne "" } {
+          set total [expr { $total + $arrival }]
+          incr count
+        }
+      }
+    }
+  }
+  return [expr { $count ? $total / $count : 0.0 }]
+}
+
+proc occ::balance_input { point } {
+  if { [string match u_lane* $point] } {
+    return [get_pins $point/core_clk]
+  }
+  return [get_pins clock_tap_$point/A]
+}
+
+set points {}
+foreach net [get_nets -quiet clock_tap_*_net] {
+  regexp {^clock_tap_(.*)_net$} [get_full_name $net] -> region
+  lappend points $region
+}
+lappend points u_lane0 u_lane1 u_lane2 u_lane3
+
+set arrivals [dict create]
+foreach point $points {
+  dict set arrivals $point [occ::sink_arrival $point]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set band 0.08
+puts [format "clock_balance: latest %.3f ns" $latest]
+
+set delay_master sg13g2_dlygate4sd3_1
+set added 0
+foreach point $points {
+  set arrival [dict get $arrivals $point]
+  set before $arrival
+  set count 0
+  while { $arrival < $latest - $band && $count < 12 } {
+    set input [occ::balance_input $point]
+    set net [get_nets -of_objects $input]
+    set gap [expr { $latest - $arrival }]
+    set master [expr { $gap > 0.6 ? $delay_master : "sg13g2_buf_8" }]
+    set name clock_balance_${point}_$count
+    insert_buffer -buffer_cell $master -net $net -load_pins $input -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
+    set arrival [occ::sink_arrival $point]
+    incr count
+    incr added
+  }
+  puts [format "clock_balance: %-11s %.3f to %.3f ns, %d cells" $point $before $arrival $count]
+}
+puts "clock_balance: $added delay cells"
