@@ -118,6 +118,14 @@ top-route: top-cts
 top: top-route
 	$(TOP) finish
 
+# The top's hand-off views, each corner in a session of its own
+.PHONY: top-views
+top-views:
+	for corner in $(CORNERS_OF_VIEWS); do \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/occ_top/views.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
 # Early sign-off: the lane on its placed database, the top on its netlist
 early: early-lane early-top
 
@@ -198,12 +206,13 @@ signoff:
 	rm -f $(FAILED)
 	$(MAKE) lane lane-abstract || echo "lane flow" >> $(FAILED)
 	signoff run signoff/occ_lane.toml -j $(NUM_CORES) || echo "occ_lane sign-off" >> $(FAILED)
-	$(MAKE) top || echo "top flow" >> $(FAILED)
+	$(MAKE) top top-views || echo "top flow" >> $(FAILED)
 	signoff run signoff/occ_top.toml -j $(NUM_CORES) || echo "occ_top sign-off" >> $(FAILED)
 	$(MAKE) check-floorplan check-targets || echo "floorplan or targets" >> $(FAILED)
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/6_final.odb || echo "lane scan shift" >> $(FAILED)
 	tests/scan_shift/run.sh occ_top $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb || echo "top scan shift" >> $(FAILED)
 	tests/xcheck/run.sh $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v || echo "four-state check" >> $(FAILED)
+	tests/flat_timing/run.sh || echo "flat timing" >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed:"; cat $(FAILED); exit 1; fi
 
 # Hold-buffer area and cells as placed on the final databases

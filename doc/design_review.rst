@@ -188,8 +188,13 @@ fixes, and DR-20 from the first placement of the top. A later change to the arch
      - Open. Chains through ``u_lane0`` now return along the north band and down
        the east column to ``scan_out`` pins under it, and chains through
        ``u_lane1`` loop along the north band, so every scan cell is on a chain and
-       the 32 lengths are within 1.7%. Below the combiner the east column holds
-       only the 84 error registers, about 10 in each 200 um, so hops still reach
-       2,762 um (run top-10). The combiner's threshold and working registers are
-       to be spread along the east column, so that 16 chains can come down it.
+       the 32 lengths are within 1.9%, but hops reach 2,927 um (run top-16). A
+       stitching that inserts each cell where it adds the least wire brings the
+       longest hop to 358 um, at a length spread of 14%, so it was not taken. The
+       placement itself stops both targets at once: the 64 scan ports on the
+       south edge have only 46 scan cells within 200 um, the west column's cells
+       end at x = 285 um and the north band's begin at x = 482 um, and the north
+       band and east column hold 998 scan cells that are reached only through
+       that corner. The fix is in the placement: scan cells spread along the
+       south band and across the north-west corner.
      - floorplan check at top placement

@@ -14,7 +14,8 @@ report_check_types -max_slew -max_capacitance -violators
 set before [occ::layout_state]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+set moves [expr { [info exists ::env(SETUP_MOVE_SEQUENCE)] ? [list -sequence $::env(SETUP_MOVE_SEQUENCE)] : {} }]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 {*}$moves
 repair_timing -hold -hold_margin 0.06
 occ::place_changed $before
 occ::unroute_changed $before

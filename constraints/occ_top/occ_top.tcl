@@ -21,8 +21,11 @@ foreach { port value } $case_values {
   set_case_analysis $value [get_ports $port]
 }
 
-# Drivers and loads at every port
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers and loads at every port. The timing views go without drivers, since
+# write_timing_model would count the clock port's driver into every arc.
+if { ![info exists port_drivers] || $port_drivers } {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -92,6 +92,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(OCC_TOP)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing and finishing
