@@ -155,15 +155,18 @@ proc check_sides { sides } {
   expect { [llength $wrong] == 0 } "$checked pins on their planned edges[expr { [llength $wrong] ? ": [lrange $wrong 0 5]" : "" }]"
 }
 
-# Scan chains, traced from each scan-in port through the scan cells' SCD pins
-proc trace_chain { in_port } {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $in_port] getNet]
-  set cells {}
-  set end ""
-  while { $net ne "NULL" } {
-    set next NULL
-    set through NULL
+# Scan chains, traced from each scan-in port through the scan cells' SCD pins.
+# A chain link may pass buffer trees, which are searched breadth first.
+proc next_link { net } {
+  set work [list $net]
+  set seen [dict create]
+  while { [llength $work] } {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
@@ -172,48 +175,47 @@ proc trace_chain { in_port } {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if { $pin eq "SCD" } {
-        lappend cells $inst
-        set next [[$inst findITerm Q] getNet]
-        break
+        return [list cell $inst [[$inst findITerm Q] getNet]]
       }
       if { $pin eq "D" && [string match sg13g2_dll* $master] } {
-        set end $inst
-        lappend cells $inst
-        set next [[$inst findITerm Q] getNet]
-        break
+        return [list latch $inst [[$inst findITerm Q] getNet]]
       }
       if { $master eq "occ_lane" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit] } {
-        lappend cells [list $inst $bit]
-        set next [[$inst findITerm scan_out\[$bit\]] getNet]
-        break
+        return [list lane [list $inst $bit] [[$inst findITerm scan_out\[$bit\]] getNet]]
       }
       if { [regexp {^sg13g2_(buf|dlygate)} $master] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            set buffered [$output getNet]
-            set to_scan_port 0
-            foreach bterm [$buffered getBTerms] {
-              if { [string match scan_out* [$bterm getName]] } {
-                set to_scan_port 1
-              }
-            }
-            if { $through eq "NULL" || $to_scan_port } {
-              set through $buffered
-            }
+            lappend work [$output getNet]
           }
         }
       }
     }
-    if { $next eq "NULL" } {
-      set next $through
-    }
-    if { $next eq "NULL" } {
-      foreach bterm [$net getBTerms] {
-        if { [$bterm getIoType] eq "OUTPUT" } {
-          return [list $cells $end [$bterm getName]]
-        }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+        return [list port [$bterm getName] NULL]
       }
-      return [list $cells $end ""]
+    }
+  }
+  return [list none "" NULL]
+}
+
+proc trace_chain { in_port } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  set cells {}
+  set end ""
+  while { $net ne "NULL" } {
+    lassign [next_link $net] kind element next
+    switch $kind {
+      cell { lappend cells $element }
+      latch {
+        set end $element
+        lappend cells $element
+      }
+      lane { lappend cells $element }
+      port { return [list $cells $end $element] }
+      none { return [list $cells $end ""] }
     }
     if { [llength $cells] > 100000 } {
       return [list $cells $end "loop"]
