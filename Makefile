@@ -213,6 +213,7 @@ signoff:
 	tests/scan_shift/run.sh occ_top $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb || echo "top scan shift" >> $(FAILED)
 	tests/xcheck/run.sh $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v || echo "four-state check" >> $(FAILED)
 	tests/flat_timing/run.sh || echo "flat timing" >> $(FAILED)
+	! tests/flat_timing/run.sh --inject || echo "flat timing passed with halved periods" >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed:"; cat $(FAILED); exit 1; fi
 
 # Hold-buffer area and cells as placed on the final databases

@@ -8,8 +8,8 @@ fixed in the flow (commits c08e130 and later); the lane RTL did not change.
 Parasitics. Sign-off extracts with 20 ohm per cut on Via1 to Via4 and scales the kit's nominal
 capacitance by 1.12 at the slow corner and 0.88 at the fast one, while the flow estimated with
 stock RC and read a nominal SPEF. On run lane-4 the flow saw +0.35 ns where sign-off saw -0.33.
-``flow/occ_lane/layer_rc.tcl`` now gives the flow's estimates the same corner scaling, and
-``flow/occ_lane/route_eco.tcl`` is a scripted ECO inside the detailed-routing stage: it extracts
+``flow/occ_lane/layer_rc.tcl`` (now ``flow/layer_rc.tcl``, shared with the top) gives the flow's estimates the same corner scaling, and
+``flow/occ_lane/route_eco.tcl`` (now ``flow/route_eco.tcl``) is a scripted ECO inside the detailed-routing stage: it extracts
 as sign-off does, in a session of its own, repairs design rules, setup and hold, legalizes only
 the changed cells and reroutes their nets.
 
