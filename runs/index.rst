@@ -119,3 +119,47 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - \-
      - 21,066 / 16.9% (top-12)
      - `top-12 <top-12.rst>`__
+   * - lane-6
+     - 20a08c1
+     - lane
+     - rebuilt to GDS, whole sign-off
+     - +0.055 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 37,268 / 61.3%
+     - `lane-5 <lane-5.rst>`__ (same figures: SIGNOFF PASS, 29 checks)
+   * - top-16
+     - 22ae4ff
+     - top
+     - placement with repair, global-route probes
+     - -0.43 after repair
+     - \-
+     - \-
+     - 256 (was 15,662 without the new buffer trees)
+     - \-
+     - \-
+     - `top-16 <top-16.rst>`__
+   * - top-17
+     - 05c3337
+     - top
+     - clock tree probes and run
+     - -0.58 after repair (stock RC); -12.9 with the stock tree
+     - -357
+     - 0.00
+     - 509, then 9 (probe)
+     - \-
+     - \-
+     - `top-16 <top-16.rst>`__
+   * - top-18
+     - 6f4e7b7
+     - top
+     - routed, GDS
+     - -0.84 after the ECO (sign-off extraction, flow's timer)
+     - -4.5 (flow, before rerouting)
+     - +0.06
+     - 0
+     - 0 router markers; kit deck not run
+     - \-
+     - `top-18 <top-18.rst>`__

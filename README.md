@@ -13,8 +13,9 @@ classifier, the register port, the TAP and an MBIST controller.
 
 The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
 lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
-excerpt in `runs/excerpts/occ_lane_signoff.txt`). The top is placed but not routed. What stands open is
-listed under [Status](#status).
+excerpt in `runs/excerpts/occ_lane_signoff.txt`), and again on this session's rebuild of the same flow
+(run lane-6). The top is routed to GDS (run top-18) but misses setup by about 0.8 ns on the load
+router's one-cycle paths across the west column. What stands open is listed under [Status](#status).
 
 ## Targets and measured results
 
@@ -22,7 +23,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -0.35 ns at placement after repair, not routed | lane-5, c08e130; top-12, 4df6ab3 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -0.84 ns setup, +0.06 ns hold after the routed-database ECO (flow's figure on sign-off extraction) | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist (gate-level bench) | lane-5 sign-off |
@@ -30,8 +31,9 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | cells, top | about 10,000 planned | 17,117 at global placement, 21,066 after repair (lanes and SRAMs as instances) | top-12 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
-| channels between lanes | at most 25 um | 15.1 um | top-10 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 734 to 747 (1.7%), hops up to 2,762 um (open) | lane-5, top-10 |
+| channels between lanes | at most 25 um | 15.1 um | top-10, top-18 |
+| global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 734 to 748 (1.87%), hops up to 2,927 um (open, DR-20); shift simulation passes through all 32 chains of the top after its tree | lane-5; top-16, top-17 |
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top not run | lane-5 |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells) | lane-5, `scripts/check_targets.tcl` |
 | DRC, LVS, antennas | clean | lane clean | lane-5 sign-off |
@@ -47,8 +49,11 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
     make lane          # occ_lane to GDS, under build/occ_lane
     make lane-abstract # its LEF and one Liberty view per corner
     make top           # occ_top to GDS, with the lane's views
+    make top-views     # its LEF and one Liberty view per corner
     make early         # signoff --early on each level
     signoff run signoff/occ_lane.toml   # whole sign-off of a level
+    tests/flat_timing/run.sh            # flat timing of the top, after both levels' sign-off runs
+    make signoff       # every level from a clean checkout, sign-off and the own scripts
 
 `make test` runs the bench, coverage and mutants at both levels, the lane through global
 placement with its early sign-off and the floorplan check, the top's early sign-off on its
@@ -64,7 +69,7 @@ must fail.
 | `constraints/` | SDC per level and mode (`func`, `shift`, `capture`, `mbist`) |
 | `flow/` | Tcl flow per level on top of ORFS: floorplan, macros, pins, power grid, scan, clock tree |
 | `signoff/` | sign-off configuration per level, the specification's locked limits, open items |
-| `scripts/`, `tests/` | the project's own checks: floorplan, scan shift, four-state reset, MBIST fault log |
+| `scripts/`, `tests/` | the project's own checks: floorplan, scan shift, four-state reset, MBIST fault log, flat timing |
 | `doc/` | specification, interface, design review, test description |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -72,11 +77,18 @@ must fail.
 
 Closed: full-size RTL of both levels; the testbench's twelve runs on RTL and, for the lane, on its
 synthesized and final netlists; coverage and mutants at both levels; `occ_lane` signed off
-(SIGNOFF PASS, run lane-5, figures in `runs/signoff.csv`).
+(SIGNOFF PASS, runs lane-5 and lane-6, figures in `runs/signoff.csv`); the top placed without
+global-route overflow (placement-aware buffer trees, run top-16), its own clock trunk with balanced
+taps (run top-17), and the top routed to GDS (run top-18).
 
-Open, with figures in `runs/`:
-- the top's global-route overflow (14,646 in the arrangement that times at -0.35 ns, 236 in one
-  that timed at -6.1 ns before the flush copies), its scan hops (DR-20), clock tree, routing and
-  sign-off;
-- the top-level MBIST and scan simulations on final netlists, and flat timing across the hierarchy
-  (no script yet).
+Open, with figures in `runs/` and rows in `signoff/pending`:
+- the top's setup: about -0.8 ns after the routed-database ECO, on the load router's one-cycle paths
+  from the input stage to the staging registers and fill flags beside the northern lanes. A retimed
+  load path that passes the bench, coverage and mutants stands on the branch `router-retiming`
+  and has not been through the flow;
+- the top's scan hops (DR-20);
+- the top's sign-off: its checks were started in groups on run top-18 (see `runs/top-18.rst`); DRC
+  of the top was not run;
+- flat timing across the hierarchy (`tests/flat_timing/run.sh`, which reads the netlists and
+  parasitics that the sign-off command writes for both levels) has not run on a top sign-off yet;
+- RTL freeze is not declared.
