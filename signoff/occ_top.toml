@@ -66,6 +66,12 @@ what = "latch"
 names = ["top_chain*_lockup*"]
 reason = "lockup latches where a scan chain enters a lane or changes between core_clk and host_clk"
 
+# Register port: the registers are 14 bits wide, and writes ignore bits 31:14
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register holds 14 bits; the interface defines bits 31:14 of a write as ignored and reads them as 0"
+
 # Resets: asserted asynchronously, released through their synchronizers
 [[crossing]]
 scheme = "reset"
@@ -99,12 +105,12 @@ reason = "held thresholds and the status snapshot stay stable until the synchron
 # MBIST status into tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "lane_done*"]
+from = ["u_mbist.done", "u_lane*.bist_done"]
 reason = "each controller's done flag, taken into tck through occ_sync in the TAP"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.fail*", "lane_fail*"]
+from = ["u_mbist.fail*", "u_lane*.bist_fail*"]
 reason = "fail flags and failing-address logs are held stable after done and captured only where the synchronized done is set"
 
 # Supply: six TopMetal2 taps per rail, three on the northernmost and three on
