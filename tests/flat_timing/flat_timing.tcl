@@ -33,7 +33,9 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $lane [need $lane_out/parasitics/$corner.spef]
 }
 
+# The constraints count port budgets from the built tree's mean arrival
 cd $root
+set ::clock_tree_built 1
 read_sdc [need constraints/occ_top/$mode.sdc]
 set_propagated_clock [all_clocks]
 if { [info exists ::env(FLAT_PERIOD_SCALE)] } {
@@ -55,16 +57,16 @@ foreach line [split $listing \n] {
     continue
   }
   set driver [get_pins -quiet $name]
-  if { $driver eq "" } {
-    set driver [get_ports -quiet $name]
-  }
-  if { $driver eq "" } {
+  if { $driver ne "" } {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif { [get_ports -quiet $name] ne "" } {
+    set net [get_nets -quiet $name]
+  } else {
     puts "unannotated driver not found: $name"
     incr unannotated
     continue
   }
   # SRAM outputs that drive nothing have no net to annotate
-  set net [get_nets -quiet -of_objects $driver]
   if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] } {
     puts "unannotated: $name"
     incr unannotated
