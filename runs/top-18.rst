@@ -42,3 +42,51 @@ registered beside the input stage, the staging registers loading a cycle later, 
 reading only registers beside the fill flags) passes the bench at 109.24 Mpixel/s, coverage and
 mutants, and leaves one path (``block_ready`` to ``cand_ready``) across the column. It stands on
 the branch ``router-retiming`` and has not been through the flow.
+
+Sign-off checks
+---------------
+
+The sign-off command ran on this database in groups (``--only``), not as one whole run, and DRC was
+not run: at the lane's pace (47 minutes for one lane) the top's deck would have outlasted the
+session. The excerpt is in ``runs/excerpts/occ_top_signoff.txt``.
+
+Passed: size, placement, macros, grid, routing, power (267 mW at the workload), IR drop (0.78%
+against 1.3%, fed only at the six TopMetal2 taps per rail), corners, parasitics, constrained,
+exceptions, levels, and gatesim (every bench run, MBIST through the TAP included, on the
+synthesized and final netlists, with the lanes as RTL). structure passes once the ignored
+write-data bits 31:14 are listed.
+
+Failed, each listed in ``signoff/pending``:
+
+::
+
+  setup/func/slow: -3.522 ns, u_core_reset.second_stage/Q to u_lane0/core_rst_n; 215 of 6026 endpoints
+  hold/shift/slow: -1.7067 ns, u_reg_file.status_request/Q to u_reg_core.u_status_request_sync.first_stage/D
+  slew/func/slow: 392 pins over; worst spine_buffer_2984/A 3.601 ns (at most 2.507)
+  capacitance/func/slow: 73 pins over; worst fanout8038/X 563.8 fF (at most 300)
+  port_skew/func/slow/core_clk: 0.87426 ns (at most 0.5), u_cand_store.entry_data[60]/CLK at 3.447, mean 4.321
+  antenna: 10 nets, up to a ratio of 434 against 200
+
+The setup figure is not the router's -0.84 ns: the last antenna round of the ECO put 195 diodes on
+long nets after the repair, and the reset tree into the lanes and several spine branches went
+over the slew limit. The ECO should repair slew and timing once more after its antenna round. The
+hold misses in the scan modes are on the register port's request synchronizer, where host_clk and
+core_clk are timed together in phase. The equivalence and RTL checks fail on the lanes' scan_in
+pins, which the top's stitched chains drive, and on 32 combiner registers that synthesis merged or
+renamed. Two top chains put a lockup latch behind a synchronizer's first stage.
+
+Flat timing (``tests/flat_timing/run.sh``, each lane copy read from the lane's own sign-off
+netlist and extraction) ran on this database:
+
+::
+
+  FLAT func slow_1p08V_125C setup -4.034 hold -0.141 unannotated 0
+  FLAT func fast_1p32V_m40C setup 2.128 hold -0.106 unannotated 0
+  FLAT shift slow_1p08V_125C setup 11.417 hold -1.752 unannotated 0
+  FLAT shift fast_1p32V_m40C setup 17.389 hold -0.966 unannotated 0
+
+In func mode flat timing finds hold misses of up to 0.14 ns that the top's own run, which times
+each lane by its Liberty view, does not see; they lie on paths across the lanes' edges.
+
+``make top-views`` wrote the top's LEF and its slow, typical and fast Liberty views from this
+database, each corner in a session of its own.

@@ -23,20 +23,20 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -0.84 ns setup, +0.06 ns hold after the routed-database ECO (flow's figure on sign-off extraction) | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -0.14 ns hold in func at slow, -1.75 ns hold in shift | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
-| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist (gate-level bench) | lane-5 sign-off |
+| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6 and top-18 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,117 at global placement, 21,066 after repair (lanes and SRAMs as instances) | top-12 |
+| cells, top | about 10,000 planned | 17,961 synthesized; 27,594 at the end, with 4,003 placement-aware tree buffers, 2,597 antenna diodes and 997 hold cells (lanes and SRAMs as instances) | top-18 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10, top-18 |
 | global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18 |
 | scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 734 to 748 (1.87%), hops up to 2,927 um (open, DR-20); shift simulation passes through all 32 chains of the top after its tree | lane-5; top-16, top-17 |
-| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top not run | lane-5 |
-| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells) | lane-5, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean | lane-5 sign-off |
+| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.78% (9.4 mV), fed at the six TopMetal2 taps per rail | lane-5; top-18 sign-off |
+| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 3.65% (997 cells) | lane-5, top-18, `scripts/check_targets.tcl` |
+| DRC, LVS, antennas | clean | lane clean; top: 0 router markers, 10 nets over the antenna ratio at sign-off, DRC not run, LVS started, not finished in the session | lane-5; top-18 |
 | mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20) | b511d83 |
 
 ## Building and testing
