@@ -85,8 +85,10 @@ netlist and extraction) ran on this database:
   FLAT shift slow_1p08V_125C setup 11.417 hold -1.752 unannotated 0
   FLAT shift fast_1p32V_m40C setup 17.389 hold -0.966 unannotated 0
 
-In func mode flat timing finds hold misses of up to 0.14 ns that the top's own run, which times
-each lane by its Liberty view, does not see; they lie on paths across the lanes' edges.
+In func mode the flat run finds a hold miss of 0.14 ns that the top's own run does not: the
+output ``scan_out[0]``, whose budget counts from the mean clock arrival of all registers, and in
+the flat run the lanes' registers (later, about 4.5 ns) are among them. The other flat misses were
+not read one by one.
 
 ``make top-views`` wrote the top's LEF and its slow, typical and fast Liberty views from this
 database, each corner in a session of its own.
