@@ -52,7 +52,7 @@ session. The excerpt is in ``runs/excerpts/occ_top_signoff.txt``.
 
 Passed: size, placement, macros, grid, routing, power (267 mW at the workload), IR drop (0.78%
 against 1.3%, fed only at the six TopMetal2 taps per rail), corners, parasitics, constrained,
-exceptions, levels, and gatesim (every bench run, MBIST through the TAP included, on the
+exceptions, levels, LVS (11 of 11 items, in a run of its own), and gatesim (every bench run, MBIST through the TAP included, on the
 synthesized and final netlists, with the lanes as RTL). structure passes once the ignored
 write-data bits 31:14 are listed.
 
@@ -75,6 +75,9 @@ core_clk are timed together in phase. The equivalence and RTL checks fail on the
 pins, which the top's stitched chains drive, and on 32 combiner registers that synthesis merged or
 renamed. Two top chains put a lockup latch behind a synchronizer's first stage.
 
+The four-state check (``tests/xcheck/run.sh``) passes on the final netlists of both levels: no
+control output of the top is unknown after reset (2,292 core, 499 host and 200 tck cycles).
+
 Flat timing (``tests/flat_timing/run.sh``, each lane copy read from the lane's own sign-off
 netlist and extraction) ran on this database:
 
@@ -88,7 +91,8 @@ netlist and extraction) ran on this database:
 In func mode the flat run finds a hold miss of 0.14 ns that the top's own run does not: the
 output ``scan_out[0]``, whose budget counts from the mean clock arrival of all registers, and in
 the flat run the lanes' registers (later, about 4.5 ns) are among them. The other flat misses were
-not read one by one.
+not read one by one. Run on a lane sign-off folder that does not exist, the script fails as it
+must (``FLAT FAIL: missing .../layout/final.v``).
 
 ``make top-views`` wrote the top's LEF and its slow, typical and fast Liberty views from this
 database, each corner in a session of its own.
