@@ -87,8 +87,11 @@ Open, with figures in `runs/` and rows in `signoff/pending`:
   load path that passes the bench, coverage and mutants stands on the branch `router-retiming`
   and has not been through the flow;
 - the top's scan hops (DR-20);
-- the top's sign-off: its checks were started in groups on run top-18 (see `runs/top-18.rst`); DRC
-  of the top was not run;
-- flat timing across the hierarchy (`tests/flat_timing/run.sh`, which reads the netlists and
-  parasitics that the sign-off command writes for both levels) has not run on a top sign-off yet;
+- the top's sign-off, run in groups on run top-18 (`runs/top-18.rst`): LVS, IR drop (0.78%), grid,
+  routing, placement, gatesim with MBIST through the TAP and the levels check pass; setup, hold in
+  the scan modes, slew and load, port skew, antennas, the scan ports' budgets, equivalence at the
+  lanes' scan inputs and two scan lockups behind synchronizers fail (figures in `signoff/pending`);
+  DRC of the top was not run;
+- flat timing across the hierarchy (`tests/flat_timing/run.sh`, reading the netlists and parasitics
+  that the sign-off command writes for both levels) runs, and fails as the top does;
 - RTL freeze is not declared.
