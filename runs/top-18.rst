@@ -75,6 +75,8 @@ core_clk are timed together in phase. The equivalence and RTL checks fail on the
 pins, which the top's stitched chains drive, and on 32 combiner registers that synthesis merged or
 renamed. Two top chains put a lockup latch behind a synchronizer's first stage.
 
+The scan shift simulation (``tests/scan_shift/run.sh``) passes through all 32 chains of the
+top's final netlist with the lane's final netlist in each lane (lengths 779 to 784, 891 cycles).
 The four-state check (``tests/xcheck/run.sh``) passes on the final netlists of both levels: no
 control output of the top is unknown after reset (2,292 core, 499 host and 200 tck cycles).
 
