@@ -89,6 +89,11 @@ netlist and extraction) ran on this database:
   FLAT func fast_1p32V_m40C setup 2.128 hold -0.106 unannotated 0
   FLAT shift slow_1p08V_125C setup 11.417 hold -1.752 unannotated 0
   FLAT shift fast_1p32V_m40C setup 17.389 hold -0.966 unannotated 0
+  FLAT capture slow_1p08V_125C setup 11.417 hold -1.752 unannotated 0
+  FLAT capture fast_1p32V_m40C setup 17.389 hold -0.966 unannotated 0
+  FLAT mbist slow_1p08V_125C setup -4.034 hold -0.141 unannotated 0
+  FLAT mbist fast_1p32V_m40C setup 2.128 hold -0.106 unannotated 0
+  flat timing: 8 of 8 mode and corner runs failed
 
 In func mode the flat run finds a hold miss of 0.14 ns that the top's own run does not: the
 output ``scan_out[0]``, whose budget counts from the mean clock arrival of all registers, and in
