@@ -11,6 +11,8 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
+![occ_top, routed with the four lanes as abstracts (run top-18)](runs/img/occ_top_final.png)
+
 The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
 lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
 excerpt in `runs/excerpts/occ_lane_signoff.txt`), and again on this session's rebuild of the same flow
