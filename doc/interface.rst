@@ -939,10 +939,11 @@ no parameter override.
      - west
      -
 
-The top drives the ``wr_*`` ports from a staging register beside each lane, and
-its fill tracking counts a word when it loads it into that register. The lane
-registers ``wr_*`` at its west edge and writes the word into port A of the field's
-SRAM in the next cycle, with write data {2'b00, wr_data}. The lane's write clock
+The top drives the ``wr_*`` ports from a staging register beside each lane. Its
+fill tracking counts a word in the cycle that routes it, and the word is loaded
+into the staging register one cycle later, from a register beside the input stage.
+The lane registers ``wr_*`` at its west edge and writes the word into port A of the
+field's SRAM in the next cycle, with write data {2'b00, wr_data}. The lane's write clock
 gate opens only for a pending write, for MBIST or under ``test_mode``.
 
 The lane works for any spacing of ``wr_start`` of at least BLOCK_PERIOD cycles, on

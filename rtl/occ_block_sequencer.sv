@@ -1,7 +1,9 @@
 // Block sequencer: starts a block in all four lanes once every fill half is full, the block period has
 // passed and, for a field's first block, the candidate list of that field is full. A list or field with
-// another field number is dropped by the modulo-4 distance of the two numbers. It also keeps the block
-// position in the field and reads the block's tile from the list in use in the cycle after the start.
+// another field number is dropped by the modulo-4 distance of the two numbers. The start rule sits beside
+// the fill flags and reads a registered copy of the full lists, while the candidate store applies the
+// same rule to its own lists. The block position, the tile read and the status counts follow the
+// registered start pulse.
 module occ_block_sequencer
   import occ_pkg::*;
 (
@@ -14,12 +16,13 @@ module occ_block_sequencer
   input  logic       block_first,
   input  logic [1:0] block_field,
 
-  input  logic       list_full,
-  input  logic [1:0] list_field,
+  input  logic       next_full,
+  input  logic [1:0] next_field,
+  input  logic       drop_full,
+  input  logic [1:0] drop_field,
 
+  output logic       block_ready,
   output logic       block_start,
-  output logic       list_swap,
-  output logic       list_drop,
   output logic       field_drop,
 
   output logic       wr_start,
@@ -40,8 +43,17 @@ module occ_block_sequencer
 
   logic [PERIOD_BITS-1:0] period_count;
   logic                   period_done;
-  logic                   block_ready;
   logic [1:0]             field_distance;
+  logic                   list_full;
+  logic [1:0]             list_field;
+  logic                   kept_full;
+  logic [1:0]             kept_field;
+  logic                   rest_full;
+  logic [1:0]             rest_field;
+  logic                   list_drop;
+  logic                   list_dropped;
+  logic                   start_first;
+  logic                   field_drop_q;
 
   logic [COLUMN_BITS-1:0] column;
   logic [ROW_BITS-1:0]    row;
@@ -50,35 +62,68 @@ module occ_block_sequencer
   logic [ROW_BITS-1:0]    row_next;
   logic [8:0]             row_tile_next;
 
+  // Copy of the full lists
+  // The candidate store sends the lists as they will be in the next cycle, with and without a drop of
+  // its check list, so the start rule here reads only registers beside the fill flags. The store takes
+  // the drop from its own copy of the rule, and list_dropped selects the matching copy here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_full <= 1'b0;
+      kept_field <= 2'b00;
+      rest_full <= 1'b0;
+      rest_field <= 2'b00;
+      list_dropped <= 1'b0;
+    end else if (flush) begin
+      kept_full <= 1'b0;
+      rest_full <= 1'b0;
+      list_dropped <= 1'b0;
+    end else begin
+      kept_full <= next_full;
+      kept_field <= next_field;
+      rest_full <= drop_full;
+      rest_field <= drop_field;
+      list_dropped <= list_drop;
+    end
+  end
+
+  assign list_full = list_dropped ? rest_full : kept_full;
+  assign list_field = list_dropped ? rest_field : kept_field;
+
   // Start rule
-  assign period_done = period_count == '0;
   assign block_ready = all_full && period_done && !flush;
   assign field_distance = list_field - block_field;
 
   assign block_start = block_ready && (!block_first || (list_full && field_distance == 2'd0));
-  assign list_swap = block_ready && block_first && list_full && field_distance == 2'd0;
   assign field_drop = block_ready && block_first && list_full && (field_distance == 2'd1 || field_distance == 2'd2);
   assign list_drop = block_ready && block_first && list_full && field_distance == 2'd3;
 
   // Start pulse and period
+  // period_done is a register of its own, so that block_ready, which the candidate store also takes,
+  // is only a few gates from registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= '0;
+      period_done <= 1'b1;
       wr_start <= 1'b0;
       wr_read_half <= 1'b0;
+      start_first <= 1'b0;
       tile_read <= 1'b0;
     end else if (flush) begin
       period_count <= '0;
+      period_done <= 1'b1;
       wr_start <= 1'b0;
       tile_read <= 1'b0;
     end else begin
       wr_start <= block_start;
-      tile_read <= block_start;
+      tile_read <= wr_start;
       if (block_start) begin
         period_count <= PERIOD_BITS'(BLOCK_PERIOD - 1);
+        period_done <= 1'b0;
         wr_read_half <= fill_half;
+        start_first <= block_first;
       end else if (!period_done) begin
         period_count <= period_count - 1'b1;
+        period_done <= period_count == PERIOD_BITS'(1);
       end
     end
   end
@@ -107,8 +152,8 @@ module occ_block_sequencer
       column <= '0;
       row <= '0;
       row_tile <= '0;
-    end else if (block_start) begin
-      if (block_first) begin
+    end else if (wr_start) begin
+      if (start_first) begin
         column <= '0;
         row <= '0;
         row_tile <= '0;
@@ -122,20 +167,22 @@ module occ_block_sequencer
 
   assign tile = row_tile + 9'(column / TILE_W);
 
-  // Status counts
+  // Status counts, a cycle after the start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      field_drop_q <= 1'b0;
       field_dropped <= 1'b0;
       fields_started <= '0;
       blocks_started <= '0;
     end else begin
-      if (field_drop) begin
+      field_drop_q <= field_drop;
+      if (field_drop_q) begin
         field_dropped <= 1'b1;
       end
-      if (block_start) begin
+      if (wr_start) begin
         blocks_started <= blocks_started + 1'b1;
       end
-      if (list_swap) begin
+      if (wr_start && start_first) begin
         fields_started <= fields_started + 1'b1;
       end
     end

@@ -3,6 +3,8 @@
 // empty one; other entries go to the filling list or are discarded. A first entry that finds no SRAM is
 // held in the input register while cand_ready is low. At a field's first block the oldest full list
 // becomes the list in use, and the block's tile is read from it into the read register at the pins.
+// The swap or drop is decided here from the sequencer's block_ready and the router's first-block marker,
+// by the same rule the sequencer applies, so that no decision crosses the west column twice in a cycle.
 module occ_cand_store
   import occ_pkg::*;
 (
@@ -16,10 +18,13 @@ module occ_cand_store
   input  logic [63:0]  cand_data,
   input  logic         cand_first,
 
-  input  logic         list_swap,
-  input  logic         list_drop,
-  output logic         list_full,
-  output logic [1:0]   list_field,
+  input  logic         block_ready,
+  input  logic         block_first,
+  input  logic [1:0]   block_field,
+  output logic         next_full,
+  output logic [1:0]   next_field,
+  output logic         drop_full,
+  output logic [1:0]   drop_field,
 
   input  logic         tile_read,
   input  logic [8:0]   tile,
@@ -52,6 +57,14 @@ module occ_cand_store
   logic [8:0]  write_count;
   logic        completed;
   logic        entry_index;
+  logic        list_full;
+  logic [1:0]  list_field;
+  logic        list_swap;
+  logic        list_drop;
+  logic [1:0]  field_distance;
+  logic [1:0]  full_after;
+  logic [1:0]  full_after_drop;
+  logic        older_after;
 
   logic        entry_valid;
   logic [63:0] entry_data;
@@ -103,6 +116,27 @@ module occ_cand_store
   assign check_index = (&is_full) ? older : is_full[1];
   assign list_full = |is_full;
   assign list_field = field[check_index];
+
+  // Full lists in the next cycle, for the sequencer
+  // The sequencer registers these beside the fill flags and takes the copy without the check list when
+  // it has seen a drop. A swap is left out because the block period stops the next start anyway.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      full_after[k] = is_full[k] || (list_complete && fill_index == k[0]);
+      full_after_drop[k] = full_after[k] && check_index != k[0];
+    end
+  end
+
+  assign older_after = list_complete ? !fill_index : older;
+  assign next_full = |full_after;
+  assign next_field = field[(&full_after) ? older_after : full_after[1]];
+  assign drop_full = |full_after_drop;
+  assign drop_field = field[(&full_after_drop) ? older_after : full_after_drop[1]];
+
+  // Field-number rule at a first block
+  assign field_distance = list_field - block_field;
+  assign list_swap = block_ready && block_first && list_full && field_distance == 2'd0;
+  assign list_drop = block_ready && block_first && list_full && field_distance == 2'd3;
 
   // Entry handling
   assign entry_stall = entry_valid && entry_first && !room;

@@ -1,8 +1,11 @@
 // Word router and fill tracking for the sixteen window SRAMs (lane l, field role f is channel 4l+f).
-// Each cycle the first waiting word of the routed beat for every channel is loaded into that channel's
-// staging register, unless the channel's fill half is full. The fill half, write index and full flag of
-// each channel are kept here, together with the first-block marker of the block being filled. After a
-// reset, a flush or a dropped field, beats are discarded until one with field start.
+// Each cycle the first waiting word of the routed beat for every channel is chosen, unless the channel's
+// fill half is full, and counted in that channel's fill tracking. The choice and a copy of the beat are
+// registered here beside the input stage, and the staging register beside each lane takes its word from
+// them in the next cycle, so the decision logic stays at the south end of the west column. The fill
+// half, write index and full flag of each channel and the first-block marker of the block being filled
+// are kept here as well. After a reset, a flush or a dropped field, beats are discarded until one with
+// field start.
 module occ_load_router
   import occ_pkg::*;
 (
@@ -48,12 +51,16 @@ module occ_load_router
   logic [CHANNELS-1:0]   channel_hit;
   logic [CHANNELS-1:0]   channel_write;
   logic [CHANNELS-1:0]   channel_window_start;
-  logic [WORD_BITS-1:0]  channel_data [CHANNELS];
   logic [2:0]            channel_word [CHANNELS];
 
   logic                  discard;
   logic [INDEX_BITS-1:0] write_index [CHANNELS];
   logic [CHANNELS-1:0]   full;
+
+  logic [WORD_BITS-1:0]      route_data [BEAT_WORDS];
+  logic [2:0]                route_word [CHANNELS];
+  logic [SRAM_ADDR_BITS-1:0] route_addr [CHANNELS];
+  logic [CHANNELS-1:0]       route_valid;
 
   // Word decode
   always_comb begin
@@ -95,7 +102,7 @@ module occ_load_router
   assign word_granted = discard_beat ? '0 : word_free;
   assign beat_done = beat_valid && (discard_beat || (~word_pending | word_free) == '1);
 
-  // Channel data
+  // Channel word
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       channel_word[c] = '0;
@@ -104,16 +111,34 @@ module occ_load_router
           channel_word[c] = 3'(w);
         end
       end
-      channel_data[c] = beat_data[32*channel_word[c]+:WORD_BITS];
       channel_window_start[c] = word_window_start[channel_word[c]];
     end
   end
 
-  // Staging registers, data without reset
+  // Routed words beside the input stage, data without reset
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < BEAT_WORDS; w++) begin
+      route_data[w] <= beat_data[32*w+:WORD_BITS];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      route_word[c] <= channel_word[c];
+      route_addr[c] <= {fill_half, channel_window_start[c] ? '0 : write_index[c]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_valid <= '0;
+    end else begin
+      route_valid <= channel_write;
+    end
+  end
+
+  // Staging registers beside the lanes, data without reset
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      stage_data[WORD_BITS*c+:WORD_BITS] <= channel_data[c];
-      stage_addr[SRAM_ADDR_BITS*c+:SRAM_ADDR_BITS] <= {fill_half, channel_window_start[c] ? '0 : write_index[c]};
+      stage_data[WORD_BITS*c+:WORD_BITS] <= route_data[route_word[c]];
+      stage_addr[SRAM_ADDR_BITS*c+:SRAM_ADDR_BITS] <= route_addr[c];
     end
   end
 
@@ -122,7 +147,7 @@ module occ_load_router
       stage_valid <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        stage_valid[c] <= channel_write[c] && !flush[c / FIELDS];
+        stage_valid[c] <= route_valid[c] && !flush[c / FIELDS];
       end
     end
   end

@@ -77,16 +77,17 @@ module occ_top
   logic [143:0] stage_addr;
   logic [479:0] stage_data;
 
+  logic block_ready;
   logic block_start;
-  logic list_swap;
-  logic list_drop;
   logic field_drop;
   logic wr_start;
   logic wr_read_half;
   logic tile_read;
   logic [8:0] tile;
-  logic list_full;
-  logic [1:0] list_field;
+  logic next_full;
+  logic [1:0] next_field;
+  logic drop_full;
+  logic [1:0] drop_field;
   logic [63:0] entry;
 
   logic field_dropped;
@@ -246,11 +247,12 @@ module occ_top
     .fill_half(fill_half),
     .block_first(block_first),
     .block_field(block_field),
-    .list_full(list_full),
-    .list_field(list_field),
+    .next_full(next_full),
+    .next_field(next_field),
+    .drop_full(drop_full),
+    .drop_field(drop_field),
+    .block_ready(block_ready),
     .block_start(block_start),
-    .list_swap(list_swap),
-    .list_drop(list_drop),
     .field_drop(field_drop),
     .wr_start(wr_start),
     .wr_read_half(wr_read_half),
@@ -271,10 +273,13 @@ module occ_top
     .cand_ready(cand_ready),
     .cand_data(cand_data),
     .cand_first(cand_first),
-    .list_swap(list_swap),
-    .list_drop(list_drop),
-    .list_full(list_full),
-    .list_field(list_field),
+    .block_ready(block_ready),
+    .block_first(block_first),
+    .block_field(block_field),
+    .next_full(next_full),
+    .next_field(next_field),
+    .drop_full(drop_full),
+    .drop_field(drop_field),
     .tile_read(tile_read),
     .tile(tile),
     .entry(entry),
