@@ -40,7 +40,8 @@ TOP_REORDER_INPUTS = flow/occ_top/post_place.tcl flow/occ_top/spread_registers.t
   flow/occ_top/scan_chains.tcl
 TOP_CTS_INPUTS = flow/post_cts.tcl flow/occ_top/post_cts.tcl flow/occ_top/clock_trunk.tcl flow/occ_top/clock_balance.tcl
 TOP_ROUTE_INPUTS = flow/occ_top/pre_route.tcl flow/occ_top/lane_antennas.tcl flow/occ_top/global_route_layers.tcl \
-  flow/layer_rc.tcl flow/route_eco.tcl
+  flow/occ_top/route_eco.tcl flow/occ_top/clock_balance.tcl \
+  flow/layer_rc.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top

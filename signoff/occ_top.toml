@@ -54,9 +54,17 @@ name = ["core_rst_n", "host_rst_n"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 
+# Outside the scan modes the scan ports carry no data, and keep the budget
+# that the lanes give their own scan ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # Scan is stitched after global placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"

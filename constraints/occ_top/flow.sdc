@@ -3,6 +3,10 @@ set core_period 8.695
 set scan_timing 0
 set scan_budget 2.0
 set case_values {}
+# The scan modes pulse host_clk and core_clk together and drive the resets
+# on core_clk, so the flow repairs hold across the register port and removal
+# at the reset synchronizers as those modes time them
+set scan_hold_timed 1
 source constraints/occ_top/occ_top.tcl
 
 # The tester holds scan_en for a whole 40 ns shift or capture cycle, as the

@@ -90,8 +90,13 @@ if { $scan_timing } {
   # Resets are asserted asynchronously and released through their synchronizers,
   # so the raw inputs need only a bound on the assertion
   set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n host_rst_n}]
-  # No hold check on an asynchronous input
-  set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
+  if { [info exists scan_hold_timed] && $scan_hold_timed } {
+    # Removal as the scan modes check it, where the tester drives the resets on core_clk
+    set_input_delay {*}$core -min 0.0 [get_ports {core_rst_n host_rst_n}]
+  } else {
+    # No hold check on an asynchronous input
+    set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
+  }
 }
 
 # Clock crossings. The register port crosses between host_clk and core_clk as held
@@ -102,9 +107,14 @@ set crossings {tck core_clk core_clk tck}
 if { !$scan_timing } {
   lappend crossings host_clk core_clk core_clk host_clk
 }
+if { ![info exists scan_hold_timed] } {
+  set scan_hold_timed 0
+}
 foreach { from to } $crossings {
   # Asynchronous crossing through a synchronizer or held data: bound the delay
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
-  # Asynchronous crossing: no hold relation between the clocks
-  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  if { !$scan_hold_timed || "host_clk" ni [list $from $to] } {
+    # Asynchronous crossing: no hold relation between the clocks
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
 }

@@ -97,6 +97,6 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(OCC_TOP)/pre_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(OCC_FLOW)/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(OCC_TOP)/route_eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

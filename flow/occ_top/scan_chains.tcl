@@ -136,6 +136,50 @@ proc mend_legs { legs where_name limit shares slack } {
   return $legs
 }
 
+# A synchronizer's first stage may feed only its second stage and the next
+# scan cell of its own clock. Where a first stage would end a run of its
+# clock, and so feed a lockup latch, it trades places with the cell before it.
+# Every leg ends in a lockup latch or a port, so the last cell counts as a run's end.
+proc keep_first_stages_inside { cells } {
+  for { set k [expr { [llength $cells] - 1 }] } { $k > 0 } { incr k -1 } {
+    set cell [lindex $cells $k]
+    set clock [occ::clock_root $cell]
+    set last [expr { $k == [llength $cells] - 1 || [occ::clock_root [lindex $cells [expr { $k + 1 }]]] ne $clock }]
+    if { $last && [string match *first_stage* [$cell getName]] } {
+      set before [lindex $cells [expr { $k - 1 }]]
+      if { [occ::clock_root $before] eq $clock && ![string match *first_stage* [$before getName]] } {
+        lset cells [expr { $k - 1 }] $cell
+        lset cells $k $before
+      } else {
+        puts "scan chains: [$cell getName] ends a run of $clock, with no cell of that clock before it"
+      }
+    }
+  }
+  return $cells
+}
+
+# The output port gets a buffer of its own where the flow has given it none
+proc buffer_scan_output { port_name } {
+  set block [occ::block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
+      return
+    }
+  }
+  set name [string map {[ _ ] {}} $port_name]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  lassign [occ::port_position $port_name] x y
+  $buffer setLocation [occ::dbu $x] [occ::dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
 proc stitch_top_chains { } {
 
   set block [occ::block]
@@ -311,7 +355,7 @@ proc stitch_top_chains { } {
         dict unset runs $clock
       }
     }
-    lset legs $index 3 $ordered
+    lset legs $index 3 [keep_first_stages_inside $ordered]
     incr index
   }
 
@@ -343,6 +387,7 @@ proc stitch_top_chains { } {
       set net $end_net
     }
     occ::drive_port scan_out\[$chain\] $net
+    buffer_scan_output scan_out\[$chain\]
 
     set longest 0.0
     set span ""
