@@ -14,6 +14,12 @@ if { ![info exists ::balance_stage] || $::balance_stage ne "route" } {
   read_sdc $::env(OCC_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+
+  # The tree builder gave tck leaves whose registers lie along the east column
+  # up to 1.5 mm apart (210 ps of slew at typical), so long clock wires get
+  # repeaters before the balance is taken
+  repair_clock_nets -max_wire_length 400
+  estimate_parasitics -placement
   set ::balance_round ""
   set ::balance_refresh "estimate_parasitics -placement"
 }
