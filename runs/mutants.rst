@@ -2,7 +2,7 @@
 Mutant survivors
 ================
 
-The sign-off command's mutants check passes at both levels (commit b511d83: lane 27 of 30 and
+The sign-off command's mutants check passes at both levels (commits b511d83 and 011a026: lane 27 of 30 and
 17 of 20 in control logic, top 27 of 30 and 19 of 20). The testbench gained SRAM fault models,
 an exact MBIST run-length window, a core reset after MBIST done, a 509-entry list and a half-written
 field-start beat to catch the earlier survivors. These survivors remain, each with the reason
@@ -20,7 +20,7 @@ that no test at the ports can see it:
    * - occ_lane_sequencer.sv:150
      - a constant bit of ``drain_q - 1`` inverted
      - the drain count never ends, so the clock stays on: power only
-   * - occ_cand_store.sv:228
+   * - occ_cand_store.sv:262
      - the MBIST clock enable stuck at 1 in a list SRAM's clock request
      - the list clocks stay on: power only
    * - occ_lane_field.sv:167

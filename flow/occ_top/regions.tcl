@@ -44,3 +44,26 @@ foreach inst [$block getInsts] {
 occ::fence combiner [list [expr { $lane_east + $halo }] [expr { $die_height / 2.0 - $::env(COMBINER_HEIGHT) / 2.0 }] \
   $core_east [expr { $die_height / 2.0 + $::env(COMBINER_HEIGHT) / 2.0 }]] \
   [concat $combiner [occ::exclusive_cone $combiner]]
+
+# Load control beside the north end of the input stage, in the column's
+# western part: each channel's choice, the fill flags, write indexes and
+# block marker, and the sequencer's start rule that reads them. The routed
+# words stay free, since a fence north of the input stage sent every load
+# word north through it and back south to the lower lanes' staging.
+# The placer pulled these toward their loads along the column, which put the
+# decode from the input stage and the start rule across 2 mm in one cycle.
+set control {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [occ::is_logic $inst] || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [regexp {^u_load_router\.(route_valid|full|write_index|discard|block_field|block_first|fill_half)\y} $name] ||
+       [regexp {^u_sequencer\.(kept_|rest_|list_dropped|period_|start_first)} $name] } {
+    lappend control $inst
+  }
+}
+set control_south [expr { $::env(SOUTH_BAND) + 1.2 * $pitch }]
+occ::fence load_control [list [expr { [occ::um [[$block getCoreArea] xMin]] + 2.0 }] $control_south \
+  [expr { $staging_west - 4.0 }] [expr { $control_south + 600.0 }]] \
+  [concat $control [occ::exclusive_cone $control]]
