@@ -195,6 +195,7 @@ test-scripts: test-top
 	! tests/xcheck/run.sh --inject
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb
 	! tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb --inject
+	! python3 tests/antenna_strict/ratios.py tests/cases/antenna_strict_over.lyrdb 200 220
 
 # Sign-off of every level from a clean checkout: both levels to GDS with the lane's
 # views, the sign-off command on each level, and the project's own scripts on the
@@ -213,6 +214,7 @@ signoff:
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/6_final.odb || echo "lane scan shift" >> $(FAILED)
 	tests/scan_shift/run.sh occ_top $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb || echo "top scan shift" >> $(FAILED)
 	tests/xcheck/run.sh $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v || echo "four-state check" >> $(FAILED)
+	tests/antenna_strict/run.sh || echo "antenna ratios with lane-edge gates" >> $(FAILED)
 	tests/flat_timing/run.sh || echo "flat timing" >> $(FAILED)
 	! tests/flat_timing/run.sh --inject || echo "flat timing passed with halved periods" >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed:"; cat $(FAILED); exit 1; fi
