@@ -8,6 +8,9 @@
 source $::env(OCC_FLOW)/lib.tcl
 
 set eco_stem $::env(RESULTS_DIR)/5_2_route_eco
+# Reroutes after an edit stop after ten iterations: diodes in the crowded
+# staging fences left a few shorts that later iterations did not clear
+set eco_route [concat $::all_args -droute_end_iter 10]
 set moves [expr { [info exists ::env(SETUP_MOVE_SEQUENCE)] ? [list -sequence $::env(SETUP_MOVE_SEQUENCE)] : {} }]
 
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -35,13 +38,13 @@ for { set round 1 } { $round <= 3 } { incr round } {
   puts "route_eco: round $round changed $changed cells"
 
   if { $changed } {
-    detailed_route {*}$::all_args
+    detailed_route {*}$eco_route
   }
   set antennas [check_antennas]
   puts "route_eco: round $round left $antennas antenna nets"
-  if { $antennas } {
+  if { $antennas && $round < 3 } {
     repair_antennas
-    detailed_route {*}$::all_args
+    detailed_route {*}$eco_route
   } elseif { $changed == 0 || $round > 1 && $changed < 20 } {
     break
   }
