@@ -160,6 +160,17 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - -4.5 (flow, before rerouting)
      - +0.06
      - 0
-     - 0 router markers; kit deck not run
+     - 0 router markers; kit deck clean (run afterwards, 4,505 s)
      - \-
      - `top-18 <top-18.rst>`__
+   * - top-19
+     - fa7ad41 (RTL 011a026)
+     - top
+     - routed; route ECO rounds
+     - -0.21 at global route; +0.07 after the first ECO repair (sign-off extraction, flow's timer)
+     - -0.4 (flow, global route)
+     - +0.05
+     - 0
+     - 13 router markers left after the first ECO reroute
+     - \-
+     - `top-19 <top-19.rst>`__

@@ -15,9 +15,14 @@ classifier, the register port, the TAP and an MBIST controller.
 
 The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
 lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
-excerpt in `runs/excerpts/occ_lane_signoff.txt`), and again on this session's rebuild of the same flow
-(run lane-6). The top is routed to GDS (run top-18) but misses setup by about 0.8 ns on the load
-router's one-cycle paths across the west column. What stands open is listed under [Status](#status).
+excerpt in `runs/excerpts/occ_lane_signoff.txt`), and again on a rebuild of the same flow
+(run lane-6). The top was routed to GDS and signed off in groups in run top-18; run top-19 takes
+the retimed load path with the load control fenced beside the input stage through the same flow,
+and reaches -0.21 ns at global route and +0.07 ns after the first repair on the routed top
+(flow's timer on sign-off extraction). What stands open is listed under [Status](#status).
+
+**RTL freeze:** commit 011a026 (the retimed load path). Later changes are to the flow, the
+constraints and the sign-off configuration only.
 
 ## Targets and measured results
 
@@ -25,8 +30,8 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -0.14 ns hold in func at slow, -1.75 ns hold in shift | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7 |
-| throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -0.14 ns hold in func at slow, -1.75 ns hold in shift; top with the retimed load path (flow's timer): -0.08 ns after the tree, -0.21 ns at global route, +0.07 ns after the first repair on the routed top | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7; top-19, fa7ad41 |
+| throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6 and top-18 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
@@ -38,8 +43,8 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 734 to 748 (1.87%), hops up to 2,927 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels | lane-5; top-16, top-18 |
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.78% (9.4 mV), fed at the six TopMetal2 taps per rail | lane-5; top-18 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 3.65% (997 cells) | lane-5, top-18, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean; top: 0 router markers, 10 nets over the antenna ratio at sign-off, DRC not run, LVS clean (11 of 11 items) | lane-5; top-18 |
-| mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20) | b511d83 |
+| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean on the GDS of top-18 (3 of 3 items, 4,505 s), LVS clean (11 of 11 items), 0 router markers, 10 nets over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`) finds 16 gates above 220 on that GDS | lane-5; top-18 |
+| mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20); top lines 99.7%, branches 98.8% | b511d83, 011a026 |
 
 ## Building and testing
 
@@ -81,19 +86,18 @@ Closed: full-size RTL of both levels; the testbench's twelve runs on RTL and, fo
 synthesized and final netlists; coverage and mutants at both levels; `occ_lane` signed off
 (SIGNOFF PASS, runs lane-5 and lane-6, figures in `runs/signoff.csv`); the top placed without
 global-route overflow (placement-aware buffer trees, run top-16), its own clock trunk with balanced
-taps (run top-17), and the top routed to GDS (run top-18).
+taps (run top-17), the top routed to GDS (run top-18), the retimed load path and RTL freeze
+(commit 011a026).
 
 Open, with figures in `runs/` and rows in `signoff/pending`:
-- the top's setup: about -0.8 ns after the routed-database ECO, on the load router's one-cycle paths
-  from the input stage to the staging registers and fill flags beside the northern lanes. A retimed
-  load path that passes the bench, coverage and mutants stands on the branch `router-retiming`
-  and has not been through the flow;
+- the top's sign-off. Run top-18 was signed off in groups (`runs/top-18.rst`): DRC with the kit's
+  deck, LVS, IR drop (0.78%), grid, routing, placement, gatesim with MBIST through the TAP and the
+  levels check pass; setup, hold in the scan modes, slew and load, port skew, antennas, the scan
+  ports' budgets, equivalence at the lanes' scan inputs and two scan lockups behind synchronizers
+  fail (figures in `signoff/pending`). The flow and configuration changes for each of these are in
+  run top-19 (`runs/top-19.rst`), whose sign-off is not yet recorded;
 - the top's scan hops (DR-20);
-- the top's sign-off, run in groups on run top-18 (`runs/top-18.rst`): LVS, IR drop (0.78%), grid,
-  routing, placement, gatesim with MBIST through the TAP and the levels check pass; setup, hold in
-  the scan modes, slew and load, port skew, antennas, the scan ports' budgets, equivalence at the
-  lanes' scan inputs and two scan lockups behind synchronizers fail (figures in `signoff/pending`);
-  DRC of the top was not run;
 - flat timing across the hierarchy (`tests/flat_timing/run.sh`, reading the netlists and parasitics
-  that the sign-off command writes for both levels) runs, and fails as the top does;
-- RTL freeze is not declared.
+  that the sign-off command writes for both levels) runs, and fails on run top-18 as the top does;
+- antenna ratios with the lanes' edge counted (`tests/antenna_strict/run.sh`, a stricter copy of
+  the kit's deck made at run time) fail on run top-18's GDS, 16 gates above 220.
