@@ -196,5 +196,10 @@ fixes, and DR-20 from the first placement of the top. A later change to the arch
        end at x = 285 um and the north band's begin at x = 482 um, and the north
        band and east column hold 998 scan cells that are reached only through
        that corner. The fix is in the placement: scan cells spread along the
-       south band and across the north-west corner.
+       south band and across the north-west corner. Lining up 52 registers
+       under the south-west scan ports and across that corner, with a
+       stitching that gives each cell to the leg where it adds least wire, still
+       left hops of 572 um at a spread of 12%, since the 16 chains that reach
+       the north band and east column cannot take its 1,004 cells within 2% of
+       the others. Run top-19 stitches with 2,751 um and 1.71%.
      - floorplan check at top placement

@@ -40,7 +40,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10, top-18 |
 | global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 734 to 748 (1.87%), hops up to 2,927 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels | lane-5; top-16, top-18 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 748 to 761 (1.71%), hops up to 2,751 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels (top-18) | lane-5; top-18; top-19 (floorplan check at placement) |
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.78% (9.4 mV), fed at the six TopMetal2 taps per rail | lane-5; top-18 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 3.65% (997 cells) | lane-5, top-18, `scripts/check_targets.tcl` |
 | DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean on the GDS of top-18 (3 of 3 items, 4,505 s), LVS clean (11 of 11 items), 0 router markers, 10 nets over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`) finds 16 gates above 220 on that GDS | lane-5; top-18 |
