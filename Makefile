@@ -7,8 +7,8 @@ export OCC_ROOT = $(CURDIR)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_lane/config.mk WORK_HOME=$(CURDIR)/build/occ_lane
-# The top's antennas are repaired in its own ECO rounds (flow/occ_top/route_eco.tcl):
-# the stock rounds after detailed routing left shorts beside the diodes that the
+# The stock antenna rounds after detailed routing are off for the top:
+# they left shorts beside their diodes in the staging fences that the
 # router then worked on for 15 minutes an iteration
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_top/config.mk WORK_HOME=$(CURDIR)/build/occ_top \
   SKIP_ANTENNA_REPAIR_POST_DRT=1
