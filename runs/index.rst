@@ -164,13 +164,13 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - \-
      - `top-18 <top-18.rst>`__
    * - top-19
-     - fa7ad41 (RTL 011a026)
+     - 36a13e7 (RTL 011a026)
      - top
-     - routed; route ECO rounds
-     - -0.21 at global route; +0.07 after the first ECO repair (sign-off extraction, flow's timer)
-     - -0.4 (flow, global route)
-     - +0.05
+     - routed, GDS; sign-off in groups
+     - -0.099 at sign-off (7 endpoints)
+     - -0.34 (sign-off)
+     - +0.035 (sign-off)
      - 0
-     - 13 router markers left after the first ECO reroute
-     - \-
+     - 1 router short; 194 antenna nets; kit deck not finished
+     - 26,408 / 471,318 um2
      - `top-19 <top-19.rst>`__

@@ -4,7 +4,7 @@ top-19: retimed load path, load control fenced, routed
 
 This run takes the retimed load path (RTL of commit 011a026) through the top's flow with the fixes
 that run top-18's sign-off called for. It was built in a second work tree from the files of commit
-fa7ad41 (``make top``; floorplan to global route at ``NUM_CORES=4``, the route and finish at 12),
+36a13e7 (``make top``; floorplan to the clock tree at ``NUM_CORES=4``, global route to finish at 12),
 on the lane views of run lane-6.
 
 What changed since top-18
@@ -21,8 +21,9 @@ What changed since top-18
   clocks together; the core taps balanced again on the routed top with extracted parasitics.
 - The flow SDC times hold across the register port and removal at the reset synchronizers as the
   scan modes do.
-- The top's own route ECO (``flow/occ_top/route_eco.tcl``) repairs slew, load, setup and hold in
-  rounds, each followed by its antenna repair, in place of the stock antenna rounds.
+- The top's own route ECO (``flow/occ_top/route_eco.tcl``) balances the taps again and repairs
+  slew, load, setup and hold once on sign-off's extraction; the stock antenna rounds after routing
+  are off (below).
 - Scan stitching keeps a synchronizer's first stage off the cell before a lockup latch, and
   buffers every scan output.
 
@@ -63,4 +64,77 @@ this time, and 24 delay cells balanced them again, with two more on host_clk. Th
 repair (130 buffers) took setup to -0.31 ns, and sizing to +0.07 ns with one endpoint inside the
 0.1 ns margin; 19 hold buffers followed. 199 cells were legalized and 242 nets rerouted. The
 reroute stops at ten iterations and left 13 router markers; 194 nets were then over the antenna
-ratio, and the round's antenna repair and reroute followed.
+ratio, and the round's antenna repair and reroute followed. That reroute stood at 10,162 markers
+after two iterations and 2,227 after five, at five to seven minutes an iteration, and the run was
+stopped. The ECO now makes one round of balance and repair without antenna repair after routing
+(commit 36a13e7), and the route stage was run again from global route.
+
+The route stage was then run again from global route with the single-round ECO (commit 36a13e7).
+The first detailed route again ended with no marker. The ECO read setup -1.03 ns and hold -0.02 ns,
+balanced the taps (24 cells on core_clk, 2 on host_clk), repaired 130 nets for slew and load and
+reached +0.07 ns by sizing, with 19 hold buffers. Its reroute came down from 12,856 markers to one
+in 20 iterations (32 minutes), and 194 nets stayed over the antenna ratio. After it the flow's
+timer on sign-off extraction read -0.10 ns setup and +0.03 ns hold. The run to GDS took 4,507 s of
+stage time from global route on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup (ns)
+     - fast hold (ns)
+     - note
+   * - placement, after the flow's repair
+     - -0.49 (rebuffer strings still in)
+     - \-
+     - load control fence, 978 cells
+   * - clock tree, after repair
+     - -0.08, 2 endpoints
+     - +0.05
+     - 89 balancing cells, 92 repeaters on long clock wires, host_clk 1.81 to 4.71 ns
+   * - global route, after repair
+     - -0.21, 3 endpoints
+     - +0.05
+     - 0 overflow, 955 lane-edge diodes, 739 jumpers and 640 diodes before routing
+   * - after the routed-database ECO
+     - -0.10
+     - +0.03
+     - 1 router marker, 194 antenna nets
+   * - sign-off
+     - -0.099, 7 endpoints
+     - +0.035
+     - 26,408 cells as placed, 471,318 um2, hold buffers 4.43%
+
+Sign-off checks
+---------------
+
+The sign-off command ran on this database in groups (excerpt in
+``runs/excerpts/occ_top_signoff.txt``). Passed: size, structure, placement, power (270.7 mW), IR
+drop (0.65% at the six taps per rail), parasitics, corners, grid, macros, constrained, exceptions.
+Equivalence (with the lanes' scan_in held at 0), the RTL comparison, crossings, clocks (port skew
+0.51 ns against the 0.5 ns or 3% that macros allow, clock slew 71 ps) and the SDC check pass too:
+they fail in the excerpt only because their pending rows from run top-18 were still in place.
+Hold, recovery and removal pass in every mode and corner, so the host_clk balance and the flow's
+hold constraints closed the scan modes' misses of top-18.
+
+Failed, each listed in ``signoff/pending``:
+
+::
+
+  setup/func/slow: -0.099342 ns, u_load_input.route_index/Q to u_load_router.block_field[0]/D; 7 of 6914 endpoints
+  slew/func/slow: 215 pins over; worst spine_buffer_740/A 3.687 ns (at most 2.507)
+  capacitance/func/slow: 38 pins over; worst fanout6049/X 546.8 fF (at most 300)
+  antenna: 194 nets, up to a ratio of 412 against 200
+  routing: one Metal3 short, VSS and net4022 at (254.4, 1512.0) um
+  levels: the lane's report predates the retimed top RTL files it lists
+  gatesim: 2 of 24 items pass; every test but core_reset fails from seed3 on both netlists
+
+The remaining setup path is the decode from the input stage to the block marker inside the load
+control fence. The slew and load misses sit on buffers that the ECO's design repair added and
+sized on estimated wires. The gate-level bench failure is not a netlist fault: the RTL bench, built
+with the same random power-up states, fails at 9 of 30 seeds of the ``registers`` test, and the RTL
+of run top-18 fails at the same seeds, so a power-up state reaches the labels of the first blocks.
+
+Not run on this database in the session: flat timing, the scan shift and four-state simulations,
+and ``make top-views``. DRC, LVS, the stricter antenna deck and a whole run of the lane were
+started and had not finished when this record was written.

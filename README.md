@@ -11,18 +11,22 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
-![occ_top, routed with the four lanes as abstracts (run top-18)](runs/img/occ_top_final.png)
+![occ_top, routed with the four lanes as abstracts (run top-19)](runs/img/occ_top_final.png)
 
 The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
 lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
 excerpt in `runs/excerpts/occ_lane_signoff.txt`), and again on a rebuild of the same flow
-(run lane-6). The top was routed to GDS and signed off in groups in run top-18; run top-19 takes
-the retimed load path with the load control fenced beside the input stage through the same flow,
-and reaches -0.21 ns at global route and +0.07 ns after the first repair on the routed top
-(flow's timer on sign-off extraction). What stands open is listed under [Status](#status).
+(run lane-6). The top was routed to GDS and signed off in groups in run top-18. Run top-19 takes
+the retimed load path, with the load control fenced beside the input stage, through the same flow:
+at sign-off it misses setup by 0.10 ns on seven endpoints, meets hold, recovery and removal in every
+mode, and passes equivalence, the RTL comparison, crossings, clocks and the SDC check, which failed
+on top-18. What stands open is listed under [Status](#status).
 
-**RTL freeze:** commit 011a026 (the retimed load path). Later changes are to the flow, the
-constraints and the sign-off configuration only.
+**RTL freeze is not declared.** Commit 011a026 (the retimed load path) was meant to be the last
+RTL change, but the sign-off command's gate-level bench on run top-19 fails from one of its random
+power-up states, and the RTL bench fails the same way at 9 of 30 random power-up states, at the RTL
+before the retiming too: some power-up state (SRAM contents or registers without reset) reaches the
+labels of the first blocks. That has to be found and fixed first.
 
 ## Targets and measured results
 
@@ -30,20 +34,20 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -0.14 ns hold in func at slow, -1.75 ns hold in shift; top with the retimed load path (flow's timer): -0.08 ns after the tree, -0.21 ns at global route, +0.07 ns after the first repair on the routed top | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7; top-19, fa7ad41 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -0.14 ns hold in func at slow, -1.75 ns hold in shift; top with the retimed load path at sign-off: -0.099 ns setup (7 endpoints, `route_index` to `block_field[0]`), +0.035 ns hold, no recovery or removal miss in any mode | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7; top-19, 36a13e7 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6 and top-18 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,961 synthesized; 27,594 at the end, with 4,003 placement-aware tree buffers, 2,597 antenna diodes and 997 hold cells (lanes and SRAMs as instances) | top-18 |
+| cells, top | about 10,000 planned | 17,246 synthesized; 26,408 as placed at the end (lanes and SRAMs as instances) | top-19 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
-| channels between lanes | at most 25 um | 15.1 um | top-10, top-18 |
-| global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18 |
+| channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19 |
+| global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18, top-19 |
 | scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 748 to 761 (1.71%), hops up to 2,751 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels (top-18) | lane-5; top-18; top-19 (floorplan check at placement) |
-| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.78% (9.4 mV), fed at the six TopMetal2 taps per rail | lane-5; top-18 sign-off |
-| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 3.65% (997 cells) | lane-5, top-18, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean on the GDS of top-18 (3 of 3 items, 4,505 s), LVS clean (11 of 11 items), 0 router markers, 10 nets over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`) finds 16 gates above 220 on that GDS | lane-5; top-18 |
+| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.65% (7.8 mV), fed at the six TopMetal2 taps per rail | lane-5; top-19 sign-off |
+| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.43% (1,279 cells) | lane-5, top-19, `scripts/check_targets.tcl` |
+| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean on the GDS of top-18 (3 of 3 items, 4,505 s), LVS clean on top-18 (11 of 11 items); top-19: one router short left, 194 nets over the antenna ratio (no antenna repair after routing); the stricter antenna deck (`tests/antenna_strict`) finds 16 gates above 220 on top-18's GDS | lane-5; top-18; top-19 |
 | mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20); top lines 99.7%, branches 98.8% | b511d83, 011a026 |
 
 ## Building and testing
@@ -86,18 +90,18 @@ Closed: full-size RTL of both levels; the testbench's twelve runs on RTL and, fo
 synthesized and final netlists; coverage and mutants at both levels; `occ_lane` signed off
 (SIGNOFF PASS, runs lane-5 and lane-6, figures in `runs/signoff.csv`); the top placed without
 global-route overflow (placement-aware buffer trees, run top-16), its own clock trunk with balanced
-taps (run top-17), the top routed to GDS (run top-18), the retimed load path and RTL freeze
-(commit 011a026).
+taps (run top-17), the top routed to GDS (run top-18), and the retimed load path (commit 011a026,
+run top-19).
 
 Open, with figures in `runs/` and rows in `signoff/pending`:
-- the top's sign-off. Run top-18 was signed off in groups (`runs/top-18.rst`): DRC with the kit's
-  deck, LVS, IR drop (0.78%), grid, routing, placement, gatesim with MBIST through the TAP and the
-  levels check pass; setup, hold in the scan modes, slew and load, port skew, antennas, the scan
-  ports' budgets, equivalence at the lanes' scan inputs and two scan lockups behind synchronizers
-  fail (figures in `signoff/pending`). The flow and configuration changes for each of these are in
-  run top-19 (`runs/top-19.rst`), whose sign-off is not yet recorded;
+- the top's sign-off, run in groups on run top-19 (`runs/top-19.rst`): setup -0.099 ns on seven
+  endpoints, slew and load on buffers of the route ECO, 194 nets over the antenna ratio, one router
+  short, and the levels check, since the lane's last whole run predates the retimed top RTL. The
+  gate-level bench fails from one random power-up state, as the RTL bench does at 9 of 30 (see RTL
+  freeze above). DRC and LVS passed on run top-18's GDS and were started on top-19's;
 - the top's scan hops (DR-20);
 - flat timing across the hierarchy (`tests/flat_timing/run.sh`, reading the netlists and parasitics
-  that the sign-off command writes for both levels) runs, and fails on run top-18 as the top does;
+  that the sign-off command writes for both levels) fails on run top-18 as the top does, and has
+  not been run on top-19;
 - antenna ratios with the lanes' edge counted (`tests/antenna_strict/run.sh`, a stricter copy of
   the kit's deck made at run time) fail on run top-18's GDS, 16 gates above 220.
