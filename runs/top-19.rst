@@ -135,6 +135,11 @@ sized on estimated wires. The gate-level bench failure is not a netlist fault: t
 with the same random power-up states, fails at 9 of 30 seeds of the ``registers`` test, and the RTL
 of run top-18 fails at the same seeds, so a power-up state reaches the labels of the first blocks.
 
-Not run on this database in the session: flat timing, the scan shift and four-state simulations,
-and ``make top-views``. DRC, LVS, the stricter antenna deck and a whole run of the lane were
-started and had not finished when this record was written.
+LVS (in a run of its own, 814 s) passes 10 of 11 items and finds the same short, of VSS with
+net4022. The scan shift simulation passes through all 32 chains of the final netlist with the
+lane's final netlist in each lane (906 cycles), and the four-state check passes on the final
+netlists of both levels.
+
+The stricter antenna deck (``tests/antenna_strict/run.sh``) marks 597 gates on this GDS, 485 of
+them above a ratio of 220 and up to 3,710, since no antenna repair follows detailed routing here.
+``make top-views`` wrote the top's LEF and its three Liberty views, one corner a session.
