@@ -143,3 +143,25 @@ netlists of both levels.
 The stricter antenna deck (``tests/antenna_strict/run.sh``) marks 597 gates on this GDS, 485 of
 them above a ratio of 220 and up to 3,710, since no antenna repair follows detailed routing here.
 ``make top-views`` wrote the top's LEF and its three Liberty views, one corner a session.
+
+Flat timing across the hierarchy (``tests/flat_timing/run.sh``, each lane copy from the lane's own
+sign-off netlist and extraction) ran on this database:
+
+::
+
+  FLAT func slow_1p08V_125C setup -0.626 hold -0.032 unannotated 0
+  FLAT func fast_1p32V_m40C setup 2.372 hold 0.017 unannotated 0
+  FLAT shift slow_1p08V_125C setup 14.616 hold -0.032 unannotated 0
+  FLAT shift fast_1p32V_m40C setup 18.024 hold 0.017 unannotated 0
+  FLAT capture slow_1p08V_125C setup 14.616 hold -0.032 unannotated 0
+  FLAT capture fast_1p32V_m40C setup 18.024 hold 0.017 unannotated 0
+  FLAT mbist slow_1p08V_125C setup -0.626 hold -0.032 unannotated 0
+  FLAT mbist fast_1p32V_m40C setup 2.372 hold 0.017 unannotated 0
+  flat timing: 4 of 8 mode and corner runs failed
+
+The worst flat setup path in func runs from the lockup latch at the end of top chain 28 into a
+pixel register of ``u_lane3`` (half a cycle from the latch's falling edge), through the lane's scan
+data pin, which the lane's timing view does not show. The only other setup miss is the reset from
+``u_core_reset`` into a field register inside ``u_lane0`` (-0.090 ns). The hold miss at slow is a
+candidate store register into the data pins of the list SRAM ``u_list0`` (-0.032 ns). On top-18
+the same script read -4.03 ns setup and -1.75 ns hold.

@@ -34,7 +34,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -0.14 ns hold in func at slow, -1.75 ns hold in shift; top with the retimed load path at sign-off: -0.099 ns setup (7 endpoints, `route_index` to `block_field[0]`), +0.035 ns hold, no recovery or removal miss in any mode | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7; top-19, 36a13e7 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -1.75 ns hold on top-18, -0.63 ns setup, -0.03 ns hold on top-19; top with the retimed load path at sign-off: -0.099 ns setup (7 endpoints, `route_index` to `block_field[0]`), +0.035 ns hold, no recovery or removal miss in any mode | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7; top-19, 36a13e7 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6 and top-18 sign-off |
@@ -101,8 +101,8 @@ Open, with figures in `runs/` and rows in `signoff/pending`:
   freeze above). DRC and LVS passed on run top-18's GDS and were started on top-19's;
 - the top's scan hops (DR-20);
 - flat timing across the hierarchy (`tests/flat_timing/run.sh`, reading the netlists and parasitics
-  that the sign-off command writes for both levels) fails on run top-18 as the top does, and has
-  not been run on top-19;
+  that the sign-off command writes for both levels) on run top-19: -0.63 ns setup and -0.03 ns hold
+  at slow (top-18: -4.03 and -1.75);
 - antenna ratios with the lanes' edge counted (`tests/antenna_strict/run.sh`, a stricter copy of
   the kit's deck made at run time) fail: 16 gates above 220 on run top-18's GDS, 485 on run
   top-19's, which has no antenna repair after routing.
