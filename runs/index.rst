@@ -174,3 +174,14 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 1 router short; 194 antenna nets; kit deck not finished
      - 26,408 / 471,318 um2
      - `top-19 <top-19.rst>`__
+   * - lane-7
+     - a2eba36
+     - lane
+     - whole sign-off of the lane-6 database on the current RTL
+     - +0.055 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 37,268 / 61.3%
+     - `top-19 <top-19.rst>`__ (SIGNOFF PASS, 29 checks; record check within 2% of runs/signoff.csv)

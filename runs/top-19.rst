@@ -126,7 +126,6 @@ Failed, each listed in ``signoff/pending``:
   capacitance/func/slow: 38 pins over; worst fanout6049/X 546.8 fF (at most 300)
   antenna: 194 nets, up to a ratio of 412 against 200
   routing: one Metal3 short, VSS and net4022 at (254.4, 1512.0) um
-  levels: the lane's report predates the retimed top RTL files it lists
   gatesim: 2 of 24 items pass; every test but core_reset fails from seed3 on both netlists
 
 The remaining setup path is the decode from the input stage to the block marker inside the load
@@ -165,3 +164,8 @@ data pin, which the lane's timing view does not show. The only other setup miss 
 ``u_core_reset`` into a field register inside ``u_lane0`` (-0.090 ns). The hold miss at slow is a
 candidate store register into the data pins of the list SRAM ``u_list0`` (-0.032 ns). On top-18
 the same script read -4.03 ns setup and -1.75 ns hold.
+
+The levels check failed in the group run because the lane's last whole run (lane-6) listed the top's
+RTL files among its inputs, and they had changed. A whole sign-off of the lane on the same database
+with the current RTL (run lane-7, 3,180 s of it DRC) gave SIGNOFF PASS again, and the levels check
+then passes (``--only levels``).

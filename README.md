@@ -15,8 +15,8 @@ classifier, the register port, the TAP and an MBIST controller.
 
 The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
 lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
-excerpt in `runs/excerpts/occ_lane_signoff.txt`), and again on a rebuild of the same flow
-(run lane-6). The top was routed to GDS and signed off in groups in run top-18. Run top-19 takes
+excerpt in `runs/excerpts/occ_lane_signoff.txt`), again on a rebuild of the same flow
+(run lane-6), and again on that database with the top's retimed RTL in place (run lane-7). The top was routed to GDS and signed off in groups in run top-18. Run top-19 takes
 the retimed load path, with the load control fenced beside the input stage, through the same flow:
 at sign-off it misses setup by 0.10 ns on seven endpoints, meets hold, recovery and removal in every
 mode, and passes equivalence, the RTL comparison, crossings, clocks and the SDC check, which failed
@@ -96,7 +96,7 @@ run top-19).
 Open, with figures in `runs/` and rows in `signoff/pending`:
 - the top's sign-off, run in groups on run top-19 (`runs/top-19.rst`): setup -0.099 ns on seven
   endpoints, slew and load on buffers of the route ECO, 194 nets over the antenna ratio, one router
-  short, and the levels check, since the lane's last whole run predates the retimed top RTL. The
+  short. The levels check passes after the lane's new whole run (lane-7). The
   gate-level bench fails from one random power-up state, as the RTL bench does at 9 of 30 (see RTL
   freeze above). DRC and LVS passed on run top-18's GDS and were started on top-19's;
 - the top's scan hops (DR-20);
