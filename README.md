@@ -98,7 +98,8 @@ Open, with figures in `runs/` and rows in `signoff/pending`:
   endpoints, slew and load on buffers of the route ECO, 194 nets over the antenna ratio, one router
   short. The levels check passes after the lane's new whole run (lane-7). The
   gate-level bench fails from one random power-up state, as the RTL bench does at 9 of 30 (see RTL
-  freeze above). DRC and LVS passed on run top-18's GDS and were started on top-19's;
+  freeze above). LVS finds the router's short (10 of 11 items); DRC passed on run top-18's GDS
+  and was started on top-19's;
 - the top's scan hops (DR-20);
 - flat timing across the hierarchy (`tests/flat_timing/run.sh`, reading the netlists and parasitics
   that the sign-off command writes for both levels) on run top-19: -0.63 ns setup and -0.03 ns hold
