@@ -171,7 +171,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - -0.34 (sign-off)
      - +0.035 (sign-off)
      - 0
-     - 1 router short; 194 antenna nets; kit deck not finished
+     - 1 router short; 194 antenna nets; kit deck clean (4,738 s)
      - 26,408 / 471,318 um2
      - `top-19 <top-19.rst>`__
    * - lane-7

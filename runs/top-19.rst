@@ -169,3 +169,6 @@ The levels check failed in the group run because the lane's last whole run (lane
 RTL files among its inputs, and they had changed. A whole sign-off of the lane on the same database
 with the current RTL (run lane-7, 3,180 s of it DRC) gave SIGNOFF PASS again, and the levels check
 then passes (``--only levels``).
+
+The kit's DRC deck passes on this GDS (3 of 3 rule items, 4,738 s, density not checked, the lanes
+and list SRAMs as black boxes that passed at their own level or are the kit's).

@@ -47,7 +47,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 748 to 761 (1.71%), hops up to 2,751 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels (top-18) | lane-5; top-18; top-19 (floorplan check at placement) |
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.65% (7.8 mV), fed at the six TopMetal2 taps per rail | lane-5; top-19 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.43% (1,279 cells) | lane-5, top-19, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean on the GDS of top-18 (3 of 3 items, 4,505 s), LVS clean on top-18 (11 of 11 items); top-19: one router short left, 194 nets over the antenna ratio (no antenna repair after routing); the stricter antenna deck (`tests/antenna_strict`) finds 16 gates above 220 on top-18's GDS and 485 on top-19's | lane-5; top-18; top-19 |
+| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean on the GDS of top-18 (4,505 s) and of top-19 (4,738 s), LVS clean on top-18 (11 of 11 items); top-19: one router short left (LVS 10 of 11), 194 nets over the antenna ratio (no antenna repair after routing); the stricter antenna deck (`tests/antenna_strict`) finds 16 gates above 220 on top-18's GDS and 485 on top-19's | lane-5; top-18; top-19 |
 | mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20); top lines 99.7%, branches 98.8% | b511d83, 011a026 |
 
 ## Building and testing
@@ -98,8 +98,8 @@ Open, with figures in `runs/` and rows in `signoff/pending`:
   endpoints, slew and load on buffers of the route ECO, 194 nets over the antenna ratio, one router
   short. The levels check passes after the lane's new whole run (lane-7). The
   gate-level bench fails from one random power-up state, as the RTL bench does at 9 of 30 (see RTL
-  freeze above). LVS finds the router's short (10 of 11 items); DRC passed on run top-18's GDS
-  and was started on top-19's;
+  freeze above). The kit's DRC deck passes on top-19's GDS (4,738 s); LVS finds the router's
+  short (10 of 11 items);
 - the top's scan hops (DR-20);
 - flat timing across the hierarchy (`tests/flat_timing/run.sh`, reading the netlists and parasitics
   that the sign-off command writes for both levels) on run top-19: -0.63 ns setup and -0.03 ns hold
