@@ -16,11 +16,11 @@ classifier, the register port, the TAP and an MBIST controller.
 The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
 lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
 excerpt in `runs/excerpts/occ_lane_signoff.txt`), again on a rebuild of the same flow
-(run lane-6), and again on that database with the top's retimed RTL in place (run lane-7). The top was routed to GDS and signed off in groups in run top-18. Run top-19 takes
-the retimed load path, with the load control fenced beside the input stage, through the same flow:
+(run lane-6), and again on that database with the top's retimed RTL in place (run lane-7). The
+top was routed to GDS and signed off in groups in run top-18. Run top-19 takes the retimed load path, with the load control fenced beside the input stage, through the same flow:
 at sign-off it misses setup by 0.10 ns on seven endpoints, meets hold, recovery and removal in every
-mode, and passes equivalence, the RTL comparison, crossings, clocks and the SDC check, which failed
-on top-18. What stands open is listed under [Status](#status).
+mode, and passes DRC, equivalence, the RTL comparison, crossings, clocks and the SDC check, which
+failed or were not run on top-18. What stands open is listed under [Status](#status).
 
 **RTL freeze is not declared.** Commit 011a026 (the retimed load path) was meant to be the last
 RTL change, but the sign-off command's gate-level bench on run top-19 fails from one of its random
