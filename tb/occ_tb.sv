@@ -67,8 +67,14 @@ module occ_tb;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
 
-  // Resets fall just after time 0, so that every asynchronous reset sees an edge
-  // whatever state the flops start in
+  // Resets fall just after time 0, so that the flops on the reset pins see an edge whatever state
+  // they start in. The synchronised resets inside the design do not always: one whose register
+  // starts at 0 has no falling edge, and the flops behind it are then reset only at an edge of
+  // their own clock, which a clock gate that starts closed never passes. Silicon resets them at
+  // the level; the simulator does not. start_up therefore applies a second reset from a state in
+  // which every synchronised reset is high, and the output checks begin once that reset has acted.
+  bit powered_up = 1'b0;
+
   initial begin
     #1;
     core_rst_n = 1'b0;
@@ -895,7 +901,7 @@ module occ_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (label_valid) begin
+    if (label_valid && powered_up) begin
       labels_seen++;
       if (active < 0) begin
         if (expect_q.size() == 0) begin
@@ -933,7 +939,7 @@ module occ_tb;
   bit mbist_quiet = 1'b0;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && powered_up) begin
       if (load_ready)
         fail("load_ready high during core reset");
       if (cand_ready)
@@ -956,7 +962,7 @@ module occ_tb;
   int acks = 0;
 
   always @(posedge host_clk) begin
-    if (reg_ack) begin
+    if (reg_ack && powered_up) begin
       acks++;
       if (!host_rst_n)
         fail("reg_ack high during host reset");
@@ -1559,6 +1565,23 @@ module occ_tb;
   task automatic start_up();
     make_all_content();
     repeat (6) @(negedge core_clk);
+    @(negedge tck);
+    #20;
+    trst_n = 1'b1;
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    // Second reset: every synchronised reset is high by now, so each falls with an edge
+    repeat (10) @(negedge core_clk);
+    @(negedge tck);
+    #20;
+    trst_n = 1'b0;
+    host_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    powered_up = 1'b1;
+    repeat (5) @(negedge core_clk);
     @(negedge tck);
     #20;
     trst_n = 1'b1;
