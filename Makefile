@@ -15,6 +15,8 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_top/config.mk WORK_HOME=$(CURDIR)
 
 LANE_RESULTS = build/occ_lane/results/ihp-sg13g2/occ_lane/base
 TOP_RESULTS = build/occ_top/results/ihp-sg13g2/occ_top/base
+# The top's final ECO (flow/occ_top/final_eco.tcl) writes the variant that is signed off
+TOP_FINAL = build/occ_top/results/ihp-sg13g2/occ_top/eco
 CORNERS_OF_VIEWS = slow typ fast
 
 # A stage whose own scripts changed in content since it was built is removed, so
@@ -48,7 +50,7 @@ TOP_ROUTE_INPUTS = flow/occ_top/pre_route.tcl flow/occ_top/lane_antennas.tcl flo
   flow/layer_rc.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-base top
 .PHONY: early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-fails
 .PHONY: clean-lane clean-top
 
@@ -120,14 +122,33 @@ top-route: top-cts
 	@$(call restart,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_INPUTS))
 	$(TOP) route
 
-top: top-route
+top-base: top-route
 	$(TOP) finish
+
+# The final ECO on the routed top: from the base variant's 6_final database to
+# the eco variant's 6_1_fill, then the flow's own report and GDS steps. It is
+# redone when the script or the routed database changes in content.
+# ECO_REROUTE_NETS names nets that the route stage left with a short.
+ECO_REROUTE_NETS ?= net4022
+top: top-base
+	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb)
+	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
+	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_final.* && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/5_eco_in.odb && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_eco_in.sdc && \
+	  $(TOP) FLOW_VARIANT=eco ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc && \
+	  rm -f $(TOP_FINAL)/5_eco_in.odb || exit 1; \
+	fi
+	[ -e $(TOP_FINAL)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # The top's hand-off views, each corner in a session of its own
 .PHONY: top-views
 top-views:
 	for corner in $(CORNERS_OF_VIEWS); do \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/occ_top/views.tcl CORNERS=$$corner \
+	  $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/occ_top/views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -216,8 +237,8 @@ signoff:
 	signoff run signoff/occ_top.toml -j $(NUM_CORES) || echo "occ_top sign-off" >> $(FAILED)
 	$(MAKE) check-floorplan check-targets || echo "floorplan or targets" >> $(FAILED)
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/6_final.odb || echo "lane scan shift" >> $(FAILED)
-	tests/scan_shift/run.sh occ_top $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb || echo "top scan shift" >> $(FAILED)
-	tests/xcheck/run.sh $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v || echo "four-state check" >> $(FAILED)
+	tests/scan_shift/run.sh occ_top $(TOP_FINAL)/6_final.odb $(LANE_RESULTS)/6_final.odb || echo "top scan shift" >> $(FAILED)
+	tests/xcheck/run.sh $(TOP_FINAL)/6_final.v $(LANE_RESULTS)/6_final.v || echo "four-state check" >> $(FAILED)
 	tests/antenna_strict/run.sh || echo "antenna ratios with lane-edge gates" >> $(FAILED)
 	tests/flat_timing/run.sh || echo "flat timing" >> $(FAILED)
 	! tests/flat_timing/run.sh --inject || echo "flat timing passed with halved periods" >> $(FAILED)
@@ -226,7 +247,7 @@ signoff:
 # Hold-buffer area and cells as placed on the final databases
 check-targets:
 	TARGETS_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_targets.tcl
-	TARGETS_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_targets.tcl
+	TARGETS_ODB=$(CURDIR)/$(TOP_FINAL)/6_final.odb openroad -no_init -exit scripts/check_targets.tcl
 
 # The check must fail on a limit that the lane does not meet
 check-targets-fails:
