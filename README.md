@@ -22,11 +22,16 @@ at sign-off it misses setup by 0.10 ns on seven endpoints, meets hold, recovery 
 mode, and passes DRC, equivalence, the RTL comparison, crossings, clocks and the SDC check, which
 failed or were not run on top-18. What stands open is listed under [Status](#status).
 
-**RTL freeze is not declared.** Commit 011a026 (the retimed load path) was meant to be the last
-RTL change, but the sign-off command's gate-level bench on run top-19 fails from one of its random
-power-up states, and the RTL bench fails the same way at 9 of 30 random power-up states, at the RTL
-before the retiming too: some power-up state (SRAM contents or registers without reset) reaches the
-labels of the first blocks. That has to be found and fixed first.
+**RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
+path, and every later change is to the flow, the constraints or the testbench. The gate-level
+bench of run top-19 had failed from one random power-up state, and the RTL bench at 9 of 30. The
+cause was in simulation, not in the design: Verilator applies an asynchronous reset on an edge, or
+at a clock edge while the reset is low, so a synchronised reset that started at 0 gave no edge, and
+flops behind a clock gate that started closed kept their random state into the first blocks. The
+testbench now applies a second reset at power-up, from a state in which every synchronised reset
+is high, and begins its output checks once that reset has acted (commit df33e96). All twelve runs
+then pass at 30 random power-up seeds on RTL (360 runs), and the sign-off command's gate-level
+bench passes on run top-19's netlists from every start.
 
 ## Targets and measured results
 
