@@ -126,21 +126,30 @@ top-base: top-route
 	$(TOP) finish
 
 # The final ECO on the routed top: from the base variant's 6_final database to
-# the eco variant's 6_1_fill, then the flow's own report and GDS steps. It is
-# redone when the script or the routed database changes in content.
+# the eco variant's 6_0_eco, two antenna rounds to its 6_1_fill, then the
+# flow's own report and GDS steps. Each is redone when its script or its input
+# database changes in content.
 # ECO_REROUTE_NETS names nets that the route stage left with a short.
 ECO_REROUTE_NETS ?= net4022
 top: top-base
-	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb)
-	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
-	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_final.* && \
+	@$(call restart,$(TOP_FINAL)/6_0_eco.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb)
+	if [ ! -e $(TOP_FINAL)/6_0_eco.odb ]; then \
+	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_1_fill.* $(TOP_FINAL)/6_final.* && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/5_eco_in.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_eco_in.sdc && \
 	  $(TOP) FLOW_VARIANT=eco ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco && \
-	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc && \
-	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc && \
 	  rm -f $(TOP_FINAL)/5_eco_in.odb || exit 1; \
+	fi
+	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_antenna.tcl $(TOP_FINAL)/6_0_eco.odb)
+	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
+	  rm -f $(TOP_FINAL)/6_final.* && \
+	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=1 ECO_IN=6_0_eco.odb ECO_OUT=6_0_antenna_1.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_1 && \
+	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=2 ECO_IN=6_0_antenna_1.odb ECO_OUT=6_1_fill.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_2 && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc || exit 1; \
 	fi
 	[ -e $(TOP_FINAL)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -1,6 +1,7 @@
 # Final ECO on the routed top (FLOW_VARIANT eco), from the base variant's
-# 6_final database, written as this variant's 6_1_fill.odb; the flow's own
-# do-6_report and do-gds then give 6_final.* and the GDS.
+# 6_final database to this variant's 6_0_eco.odb. final_antenna.tcl then
+# writes 6_1_fill.odb, and the flow's own do-6_report and do-gds give
+# 6_final.* and the GDS.
 #
 # What it mends, each against sign-off's parasitics of the routed database:
 # - slew and load on the long nets that the route stage's fanout repair left
@@ -13,8 +14,7 @@
 #   the lane pin: the latch passes data on the falling edge, so the wire after
 #   it has half a cycle and the wire before it a whole one;
 # - any net that the route stage left with a short, by rerouting it;
-# - antennas still over the ratio after the reroute, by diodes and another
-#   capped reroute.
+# - antennas still over the ratio after the reroute (final_antenna.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 source $::env(OCC_FLOW)/lib.tcl
@@ -22,7 +22,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(OCC_FLOW)/occ_top/global_route_layers.tcl
 set_propagated_clock [all_clocks]
 
-set eco_stem $::env(RESULTS_DIR)/6_0_eco
+set eco_stem $::env(RESULTS_DIR)/6_0_eco_rc
 set block [occ::block]
 
 proc eco_report { title } {
@@ -92,22 +92,7 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args -droute_end_iter 30
 
-# Antennas left over the ratio: diodes and a capped reroute, twice at most
-for { set round 1 } { $round <= 2 } { incr round } {
-  set count [check_antennas]
-  puts "final_eco: antenna nets after reroute $round: $count"
-  if { $count == 0 } {
-    break
-  }
-  repair_antennas -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_args -droute_end_iter 20
-}
-puts "final_eco: antenna nets at the end: [check_antennas]"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-occ::read_signoff_parasitics $eco_stem {slow 1.12 fast 0.88}
-eco_report "after"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The antenna rounds run in sessions of their own (final_antenna.tcl): a second
+# detailed_route in this session started all 249,217 guides again, with 18,794
+# violations in its first pass
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
