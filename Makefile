@@ -126,8 +126,8 @@ top-base: top-route
 	$(TOP) finish
 
 # The final ECO on the routed top: from the base variant's 6_final database to
-# the eco variant's 6_0_eco, two antenna rounds to its 6_1_fill, then the
-# flow's own report and GDS steps. Each is redone when its script or its input
+# the eco variant's 6_0_eco, then antenna and timing rounds, each in a
+# session of its own, to its 6_1_fill, then the flow's own report and GDS. Each is redone when its script or its input
 # database changes in content.
 # ECO_REROUTE_NETS names nets that the route stage left with a short.
 ECO_REROUTE_NETS ?= net4022
@@ -141,13 +141,21 @@ top: top-base
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco && \
 	  rm -f $(TOP_FINAL)/5_eco_in.odb || exit 1; \
 	fi
-	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_antenna.tcl $(TOP_FINAL)/6_0_eco.odb)
+	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl $(TOP_FINAL)/6_0_eco.odb)
 	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
 	  rm -f $(TOP_FINAL)/6_final.* && \
 	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=1 ECO_IN=6_0_eco.odb ECO_OUT=6_0_antenna_1.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_1 && \
-	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=2 ECO_IN=6_0_antenna_1.odb ECO_OUT=6_1_fill.odb run \
+	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=2 ECO_IN=6_0_antenna_1.odb ECO_OUT=6_0_antenna_2.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_2 && \
+	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=1 ECO_IN=6_0_antenna_2.odb ECO_OUT=6_0_timing_1.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_timing.tcl RUN_LOG_NAME_STEM=6_0_timing_1 && \
+	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=3 ECO_IN=6_0_timing_1.odb ECO_OUT=6_0_antenna_3.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_3 && \
+	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=2 ECO_IN=6_0_antenna_3.odb ECO_OUT=6_0_timing_2.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_timing.tcl RUN_LOG_NAME_STEM=6_0_timing_2 && \
+	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=4 ECO_IN=6_0_timing_2.odb ECO_OUT=6_1_fill.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_4 && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc || exit 1; \
 	fi

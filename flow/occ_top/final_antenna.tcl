@@ -1,6 +1,7 @@
 # Antenna round on the top's final ECO (FLOW_VARIANT eco), one session a round
-# from ECO_IN to ECO_OUT: a diode beside each gate that breaks the ratio, and a
-# capped reroute of those nets alone. repair_antennas made the router start all
+# from ECO_IN to ECO_OUT: a diode beside each gate that breaks the ratio (a
+# buffer is swapped for the largest one instead), and a capped reroute of
+# those nets alone. repair_antennas made the router start all
 # 247,597 guides again, with 20,971 violations in its first pass.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_eco_in.sdc
@@ -15,6 +16,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_antenna_$round.drc.rpt 
 remove_fillers
 
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set resized 0
 
 # The report escapes brackets as the database may or may not
 proc eco_find { method name } {
@@ -66,6 +69,13 @@ dict for { pin name } $pins {
     puts "final_antenna: no pin $pin"
     continue
   }
+  # A buffer's own input at the largest size carries the ratio better than a diode
+  set master [[$inst getMaster] getName]
+  if { [regexp {^sg13g2_buf_(1|2|4|8)$} $master] } {
+    $inst swapMaster $buffer
+    incr resized
+    continue
+  }
   set cell [odb::dbInst_create $block $diode eco_antenna_$diodes]
   [$cell findITerm A] connect $net
   lassign [occ::iterm_position $iterm] x y
@@ -73,7 +83,7 @@ dict for { pin name } $pins {
   $cell setPlacementStatus PLACED
   incr diodes
 }
-puts "final_antenna: round $round, [dict size $pins] pins, $diodes diodes in all"
+puts "final_antenna: round $round, [dict size $pins] pins, $diodes diodes in all, $resized buffers at the largest size"
 
 global_connect
 occ::place_changed $before
