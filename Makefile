@@ -261,6 +261,16 @@ signoff:
 	! tests/flat_timing/run.sh --inject || echo "flat timing passed with halved periods" >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed:"; cat $(FAILED); exit 1; fi
 
+# Test descriptions, from the netlists that the scan shift runs write
+# (tests/scan_shift/run.sh on each level's final database first)
+.PHONY: test-description
+test-description:
+	python3 scripts/chain_description.py occ_lane build/dft/scan_shift/occ_lane/6_final/occ_lane.v \
+	  --database $(LANE_RESULTS)/6_final.odb
+	python3 scripts/chain_description.py occ_top build/dft/scan_shift/occ_top/6_final/occ_top.v \
+	  build/dft/scan_shift/occ_top/6_final/occ_lane.v --database $(TOP_FINAL)/6_final.odb \
+	  --output doc/test_description_top.rst
+
 # Hold-buffer area and cells as placed on the final databases
 check-targets:
 	TARGETS_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_targets.tcl

@@ -957,6 +957,24 @@ module occ_tb;
     end
   end
 
+  // TRST* release. The constraints check it against the falling-edge TAP registers one tck
+  // period late (a multicycle path), which holds only if the first falling edge after the release
+  // loads every such register with its reset value: tdo is checked here at that edge, and the
+  // instruction and MBIST control bits by the IDCODE and MBIST_CTRL scans that follow a reset.
+  bit trst_fall_due = 1'b0;
+
+  always @(posedge trst_n)
+    trst_fall_due = 1'b1;
+
+  always @(negedge tck) begin
+    if (trst_fall_due && trst_n) begin
+      trst_fall_due = 1'b0;
+      #1;
+      if (tdo !== 1'b0)
+        fail($sformatf("tdo %b at the first falling tck edge after trst_n, expected its reset value 0", tdo));
+    end
+  end
+
   // Register port protocol checks
   bit ack_before = 1'b0;
   int acks = 0;
