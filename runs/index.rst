@@ -185,3 +185,14 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0 (sign-off)
      - 37,268 / 61.3%
      - `top-19 <top-19.rst>`__ (SIGNOFF PASS, 29 checks; record check within 2% of runs/signoff.csv)
+   * - top-20
+     - 566f158 (RTL 011a026)
+     - top
+     - final ECO on top-19's routed database; whole sign-off
+     - +0.093 (sign-off)
+     - 0 (sign-off)
+     - +0.072 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; kit deck clean (4,686 s), LVS 11 of 11
+     - 26,916 / 483,529 um2
+     - `top-20 <top-20.rst>`__ (SIGNOFF PASS, 30 checks; figures written to runs/signoff.csv)

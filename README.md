@@ -11,16 +11,18 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
-![occ_top, routed with the four lanes as abstracts (run top-19)](runs/img/occ_top_final.png)
+![occ_top, routed with the four lanes as abstracts (run top-20)](runs/img/occ_top_final.png)
 
-The design is **not signed off**. `occ_lane` is: its whole sign-off gave SIGNOFF PASS on the database of run
-lane-5 (flow of commit c08e130, verdict recorded in commit 33f3a66; record in `runs/lane-5.rst`,
-excerpt in `runs/excerpts/occ_lane_signoff.txt`), again on a rebuild of the same flow
-(run lane-6), and again on that database with the top's retimed RTL in place (run lane-7). The
-top was routed to GDS and signed off in groups in run top-18. Run top-19 takes the retimed load path, with the load control fenced beside the input stage, through the same flow:
-at sign-off it misses setup by 0.10 ns on seven endpoints, meets hold, recovery and removal in every
-mode, and passes DRC, equivalence, the RTL comparison, crossings, clocks and the SDC check, which
-failed or were not run on top-18. What stands open is listed under [Status](#status).
+Sign-off stands as follows. `occ_lane` gave SIGNOFF PASS on the database of run lane-5 (flow of
+commit c08e130; record in `runs/lane-5.rst`, excerpt in `runs/excerpts/occ_lane_signoff.txt`),
+again on a rebuild of the same flow (run lane-6), and again on that database with the top's RTL
+at its freeze (run lane-7). `occ_top` went through its whole sign-off on run top-20, the routed
+database of run top-19 after the final ECO (`flow/occ_top/final_eco.tcl`, `final_antenna.tcl`,
+`final_timing.tcl`), and gave SIGNOFF PASS with 30 checks passed (flow of commit 566f158, RTL
+of commit 011a026). Setup is met by 0.093 ns and hold by 0.072 ns. Record in `runs/top-20.rst`,
+excerpt in `runs/excerpts/occ_top_signoff.txt`, figures in `runs/signoff.csv`. The project's own checks that
+the sign-off command does not make still leave items open: the top's scan hops, flat timing across
+the hierarchy and the stricter antenna deck (see [Status](#status)).
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -39,20 +41,20 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: -3.52 ns setup (-0.84 before the last antenna round), -1.71 ns hold in the scan modes at sign-off; flat across the hierarchy (each lane with its own extraction): -4.03 ns setup, -1.75 ns hold on top-18, -0.63 ns setup, -0.03 ns hold on top-19; top with the retimed load path at sign-off: -0.099 ns setup (7 endpoints, `route_index` to `block_field[0]`), +0.035 ns hold, no recovery or removal miss in any mode | lane-5, c08e130; lane-6, 20a08c1; top-18, 6f4e7b7; top-19, 36a13e7 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.093 ns setup, +0.072 ns hold at sign-off (whole run), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the kit's Liberty revision 0.1.4): -0.138 ns setup on one top path that sign-off reads at +0.093, hold +0.017 ns | lane-5, c08e130; lane-6, 20a08c1; top-20, 566f158 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
-| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6 and top-18 sign-off |
+| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-20 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,246 synthesized; 26,408 as placed at the end (lanes and SRAMs as instances) | top-19 |
+| cells, top | about 10,000 planned | 17,246 synthesized; 26,916 as placed at the end (lanes and SRAMs as instances) | top-20 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19 |
 | global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18, top-19 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 748 to 761 (1.71%), hops up to 2,751 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels (top-18) | lane-5; top-18; top-19 (floorplan check at placement) |
-| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.65% (7.8 mV), fed at the six TopMetal2 taps per rail | lane-5; top-19 sign-off |
-| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.43% (1,279 cells) | lane-5, top-19, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean on the GDS of top-18 (4,505 s) and of top-19 (4,738 s), LVS clean on top-18 (11 of 11 items); top-19: one router short left (LVS 10 of 11), 194 nets over the antenna ratio (no antenna repair after routing); the stricter antenna deck (`tests/antenna_strict`) finds 16 gates above 220 on top-18's GDS and 485 on top-19's | lane-5; top-18; top-19 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 748 to 761 (1.71%), hops up to 2,750 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-20 |
+| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.66% on VSS, 0.60% on VDD (7.9 mV), fed at the six TopMetal2 taps per rail | lane-5; top-20 sign-off |
+| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.42% (1,309 cells) | lane-5, top-20, `scripts/check_targets.tcl` |
+| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (4,686 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge counted) marks 2 gates above 220 (245.3) | lane-5; top-20 |
 | mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20); top lines 99.7%, branches 98.8% | b511d83, 011a026 |
 
 ## Building and testing
@@ -64,8 +66,9 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
     make test          # the landing checks that CI runs (.ci/run)
     make lane          # occ_lane to GDS, under build/occ_lane
     make lane-abstract # its LEF and one Liberty view per corner
-    make top           # occ_top to GDS, with the lane's views
+    make top           # occ_top to GDS, with the lane's views, then its final ECO (variant eco)
     make top-views     # its LEF and one Liberty view per corner
+    make test-description  # chain and MBIST description of each level, after the scan shift runs
     make early         # signoff --early on each level
     signoff run signoff/occ_lane.toml   # whole sign-off of a level
     tests/flat_timing/run.sh            # flat timing of the top, after both levels' sign-off runs
@@ -91,24 +94,24 @@ must fail.
 
 ## Status
 
-Closed: full-size RTL of both levels; the testbench's twelve runs on RTL and, for the lane, on its
-synthesized and final netlists; coverage and mutants at both levels; `occ_lane` signed off
-(SIGNOFF PASS, runs lane-5 and lane-6, figures in `runs/signoff.csv`); the top placed without
-global-route overflow (placement-aware buffer trees, run top-16), its own clock trunk with balanced
-taps (run top-17), the top routed to GDS (run top-18), and the retimed load path (commit 011a026,
-run top-19).
+Closed: full-size RTL of both levels, frozen at commit 011a026; the testbench's twelve runs on RTL
+and on the synthesized and final netlists of both levels; coverage and mutants at both levels;
+`occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-7); `occ_top` signed off (SIGNOFF PASS,
+run top-20, figures in `runs/signoff.csv`); the top's hand-off views (`make top-views`: LEF and a
+Liberty view per corner, one corner a session) and the test description of both levels
+(`doc/test_description.rst`, `doc/test_description_top.rst`, from `make test-description`).
 
-Open, with figures in `runs/` and rows in `signoff/pending`:
-- the top's sign-off, run in groups on run top-19 (`runs/top-19.rst`): setup -0.099 ns on seven
-  endpoints, slew and load on buffers of the route ECO, 194 nets over the antenna ratio, one router
-  short. The levels check passes after the lane's new whole run (lane-7). The
-  gate-level bench fails from one random power-up state, as the RTL bench does at 9 of 30 (see RTL
-  freeze above). The kit's DRC deck passes on top-19's GDS (4,738 s); LVS finds the router's
-  short (10 of 11 items);
-- the top's scan hops (DR-20);
-- flat timing across the hierarchy (`tests/flat_timing/run.sh`, reading the netlists and parasitics
-  that the sign-off command writes for both levels) on run top-19: -0.63 ns setup and -0.03 ns hold
-  at slow (top-18: -4.03 and -1.75);
-- antenna ratios with the lanes' edge counted (`tests/antenna_strict/run.sh`, a stricter copy of
-  the kit's deck made at run time) fail: 16 gates above 220 on run top-18's GDS, 485 on run
-  top-19's, which has no antenna repair after routing.
+Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
+sign-off command does not make):
+- the top's scan hops (DR-20): up to 2,750 um against 200 um. With the scan ports where they are,
+  the corner north of `u_lane0`'s west end holds no scan cell, and the 2% length rule caps a chain
+  at about 100 top cells, so the eight chains through `u_lane0` cannot take the north band and the
+  east column alone. A trial stitching at placement reached 620 um at a 3.91% spread; the fix
+  needs the scan ports or scan cells placed for it, and a new run of the top from placement;
+- flat timing across the hierarchy (`tests/flat_timing/run.sh`) fails at slow in func and mbist:
+  -0.138 ns setup on a combiner path of the top alone, which sign-off reads at +0.093 ns on the
+  flow's older copy of the cell Liberty, and -0.013 ns recovery of the core reset into `u_lane0`;
+- the stricter antenna deck (`tests/antenna_strict/run.sh`) marks 2 gates above a ratio of 220
+  (245.3);
+- `make signoff` (every level from a clean checkout) has not been run end to end; each of its
+  steps has run on its own on these databases.
