@@ -1,11 +1,13 @@
-====================================================
+=====================================================
 top-20: final ECO on the routed top, signed off whole
-====================================================
+=====================================================
 
 This run takes the routed database of run top-19 (RTL of commit 011a026, the RTL freeze) through
 the top's final ECO, a flow variant of its own (``eco``) that ``make top`` now runs after the base
-flow. It was built with ``make top`` at ``NUM_CORES=8`` on the files of commit 566f158, and the
-base stages were not run again, since none of their inputs had changed.
+flow. It was built with ``make top`` on the files of commit 566f158: the first ECO session
+(``6_0_eco.odb``) at ``NUM_CORES=12`` under commit d096095, whose ``final_eco.tcl`` is the same,
+and the later sessions at ``NUM_CORES=8``. The base stages were not run again, since none of their
+inputs had changed.
 
 Why an ECO on the routed database
 ---------------------------------
