@@ -43,7 +43,8 @@ proc target { name default } {
 set halo_um [target HALO 10]
 set scan_hop_um [target HOP 200.0]
 set chain_spread_pct [target CHAIN_SPREAD 2.0]
-set lane_chain_length [target LANE_CHAIN 663]
+# the lane's chains hold 709 to 711 scan flops (run lane-5)
+set lane_chain_length [target LANE_CHAIN 710]
 
 # Flow settings
 set halo [setting MACRO_PLACE_HALO]
@@ -261,9 +262,15 @@ proc check_chains { in_pattern chain_count } {
       set previous $here
     }
     set longest [expr { max($longest, [occ::distance $previous [occ::port_position $out_wanted]]) }]
+    # Length in shift cycles: a scan flop counts one and a lane its chain's
+    # length; a lockup latch passes its data within the cycle and counts none
     set length 0
     foreach cell $cells {
-      incr length [expr { [llength $cell] == 2 ? $::lane_chain_length : 1 }]
+      if { [llength $cell] == 2 } {
+        incr length $::lane_chain_length
+      } elseif { ![string match sg13g2_dll* [[$cell getMaster] getName]] } {
+        incr length
+      }
     }
     lappend lengths $length
   }

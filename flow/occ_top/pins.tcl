@@ -28,15 +28,19 @@ set labels [concat label_valid [occ::bus_ports label_data]]
 occ::spread_pins $labels east [expr { $height / 2.0 - 40.0 }] [expr { $height / 2.0 + 40.0 }]
 
 # South edge: the scan pins of chains that return down the west column lie
-# under it, with the test controls beside them. Chains through u_lane0 return
-# along the north band and down the east column, so their scan outputs lie
-# under the east column, with the TAP beside them near the lanes' MBIST status.
+# under it, with the test controls beside them. Chains 0 to 13 return along
+# the north band and down the east column, so their scan outputs lie under the
+# east column, close together so that a cell near them reaches each within a
+# hop, with the TAP beside them near the lanes' MBIST status. The north band
+# and the east column hold too many scan cells for the eight chains through
+# u_lane0 alone. The stitching (scan_order.py) may trade the places of scan
+# ports of one kind, so that each chain ends within a hop of its own port.
 set east_column [expr { $west_column + $::env(LANE_WIDTH) }]
 set west_scan {}
 set east_scan {}
 for { set chain 0 } { $chain < 32 } { incr chain } {
   lappend west_scan scan_in\[$chain\]
-  if { $chain < 8 } {
+  if { $chain < 14 } {
     lappend east_scan scan_out\[$chain\]
   } else {
     lappend west_scan scan_out\[$chain\]
@@ -44,5 +48,5 @@ for { set chain 0 } { $chain < 32 } { incr chain } {
 }
 occ::spread_pins $west_scan south 12.0 [expr { $west_column - 12.0 }]
 occ::spread_pins {scan_en test_mode} south [expr { $west_column + 4.0 }] [expr { $west_column + 12.0 }]
-occ::spread_pins $east_scan south [expr { $east_column + 12.0 }] [expr { $width - 12.0 }]
+occ::spread_pins $east_scan south [expr { $east_column + 40.0 }] [expr { $east_column + 100.0 }]
 occ::spread_pins {trst_n tck tms tdi tdo} south [expr { $east_column - 60.0 }] [expr { $east_column - 10.0 }]

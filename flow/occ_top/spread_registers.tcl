@@ -8,6 +8,7 @@ source $::env(OCC_FLOW)/lib.tcl
 set block [occ::block]
 set lane0 [[$block findInst u_lane0] getBBox]
 set lane_east [occ::um [$lane0 xMax]]
+set lane_west [occ::um [$lane0 xMin]]
 
 for { set lane 0 } { $lane < 4 } { incr lane } {
   set box [[$block findInst u_lane$lane] getBBox]
@@ -21,4 +22,85 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   occ::spread_line $errors [list [expr { $lane_east + 24.0 }] [occ::um [$box yMin]]] \
     [list [expr { $lane_east + 24.0 }] [occ::um [$box yMax]]]
   puts "spread: u_lane$lane, [llength $errors] error registers"
+}
+
+# The combiner's pending thresholds and the register core's thresholds in a
+# second line beside u_lane2 and u_lane3, where the error registers alone are
+# too few for the chains that return down the east column, and twelve of them
+# beside the scan outputs there. They load once per block or per register
+# write, so the longer wires cost no cycle.
+set lane3 [[$block findInst u_lane3] getBBox]
+set thresholds [concat [occ::scan_cells {^u_combiner\.pending_thresholds}] [occ::scan_cells {^u_reg_core\.thresholds}]]
+set bottom [occ::um [$lane3 yMin]]
+set k 0
+foreach inst [lrange $thresholds 0 11] {
+  $inst setLocation [occ::dbu [expr { $lane_east + 14.0 + 22.0 * ($k % 6) }]] [occ::dbu [expr { $bottom - 66.0 + 30.0 * ($k / 6) }]]
+  incr k
+}
+occ::spread_line [lrange $thresholds 12 end] [list [expr { $lane_east + 54.0 }] [expr { $bottom + 20.0 }]] \
+  [list [expr { $lane_east + 54.0 }] [expr { [occ::um [[[$block findInst u_lane2] getBBox] yMax]] - 150.0 }]]
+puts "spread: [llength $thresholds] threshold registers beside u_lane2 and u_lane3, 12 of them by the scan outputs"
+
+# Registers west of u_list0 into the corner above the west end of u_lane0,
+# which the placer leaves empty, so that the chains turning from the west
+# column into the north band have a scan cell within reach
+set list0 [[occ::macro RM_IHPSG13_1P_512x64_* {u_list0[./]u_macro$}] getBBox]
+set lane0_top [occ::um [$lane0 yMax]]
+set corner_x [occ::um [$lane0 xMin]]
+set near {}
+foreach inst [occ::scan_cells] {
+  lassign [occ::center $inst] x y
+  if { $y > $lane0_top && $x > $corner_x && $x < [occ::um [$list0 xMin]] &&
+       ![string match *first_stage* [$inst getName]] } {
+    lappend near [list $inst [expr { $x - $corner_x + $y - $lane0_top }]]
+  }
+}
+set corner_count 30
+set corner [lmap entry [lrange [lsort -real -index 1 $near] 0 [expr { $corner_count - 1 }]] { lindex $entry 0 }]
+set k 0
+foreach inst [lsort -command occ::compare_names $corner] {
+  set x [expr { $corner_x + 40.0 + 55.0 * ($k % 2) }]
+  set y [expr { $lane0_top + 9.0 + 5.0 * ($k / 2) }]
+  $inst setLocation [occ::dbu $x] [occ::dbu $y]
+  incr k
+}
+puts "spread: [llength $corner] registers into the corner above u_lane0's west end"
+
+# Input buffer registers nearest the south edge down into the empty south band
+# under the west column, so that each of the scan ports there has a scan cell
+# of its own within a hop. They move by about 100 um.
+set core_bottom [occ::um [[$block getCoreArea] yMin]]
+set low {}
+foreach inst [occ::scan_cells {^u_load_input\.buffer_}] {
+  lassign [occ::center $inst] x y
+  if { $x < $lane_west } {
+    lappend low [list $inst $y]
+  }
+}
+set core_west [occ::um [[$block getCoreArea] xMin]]
+set south_count 24
+set k 0
+foreach entry [lsort -real -index 1 [lmap entry [lrange [lsort -real -index 1 $low] 0 [expr { $south_count - 1 }]] {
+    lassign [occ::center [lindex $entry 0]] x y
+    list [lindex $entry 0] $x }]] {
+  set x [expr { $core_west + 8.0 + ($lane_west - $core_west - 36.0) * $k / ($south_count - 1) }]
+  [lindex $entry 0] setLocation [occ::dbu $x] [occ::dbu [expr { $core_bottom + 8.0 + 30.0 * ($k % 2) }]]
+  incr k
+}
+puts "spread: $k input buffer registers into the south band"
+
+# Global placement leaves a few scan registers over a lane; they go to the
+# nearer column beside it
+set halo 10.0
+foreach inst [occ::scan_cells] {
+  lassign [occ::center $inst] x y
+  foreach lane {0 1 2 3} {
+    set box [[$block findInst u_lane$lane] getBBox]
+    if { $x > $lane_west - $halo && $x < $lane_east + $halo &&
+         $y > [occ::um [$box yMin]] - $halo && $y < [occ::um [$box yMax]] + $halo } {
+      set side [expr { $x - $lane_west < $lane_east - $x ? $lane_west - $halo - 20.0 : $lane_east + $halo + 10.0 }]
+      $inst setLocation [occ::dbu $side] [[$inst getBBox] yMin]
+      puts "spread: [$inst getName] off u_lane$lane"
+    }
+  }
 }
