@@ -44,7 +44,8 @@ TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_f
 TOP_REORDER_INPUTS = flow/occ_top/post_place.tcl flow/occ_top/spread_registers.tcl flow/occ_top/scan_reorder.tcl \
   flow/occ_top/spine_buffers.tcl \
   flow/occ_top/scan_chains.tcl flow/occ_top/scan_order.py
-TOP_CTS_INPUTS = flow/post_cts.tcl flow/occ_top/post_cts.tcl flow/occ_top/clock_trunk.tcl flow/occ_top/clock_balance.tcl
+TOP_CTS_INPUTS = flow/post_cts.tcl flow/occ_top/post_cts.tcl flow/occ_top/pre_cts.tcl flow/occ_top/clock_trunk.tcl \
+  flow/occ_top/clock_balance.tcl flow/occ_top/scan_chains.tcl flow/occ_top/scan_order.py
 TOP_ROUTE_INPUTS = flow/occ_top/pre_route.tcl flow/occ_top/lane_antennas.tcl flow/occ_top/global_route_layers.tcl \
   flow/occ_top/route_eco.tcl flow/occ_top/clock_balance.tcl \
   flow/layer_rc.tcl

@@ -43,7 +43,7 @@ proc target { name default } {
 set halo_um [target HALO 10]
 set scan_hop_um [target HOP 200.0]
 set chain_spread_pct [target CHAIN_SPREAD 2.0]
-# the lane's chains hold 709 to 711 scan flops (run lane-5)
+# the lane's chains hold 708 to 710 scan flops (test description of run lane-5)
 set lane_chain_length [target LANE_CHAIN 710]
 
 # Flow settings

@@ -86,7 +86,7 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY ?= 0.45
 
 # Clock tree: an own trunk to a tap per region, trees below the taps
-export PRE_CTS_TCL = $(OCC_TOP)/clock_trunk.tcl
+export PRE_CTS_TCL = $(OCC_TOP)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -18,11 +18,14 @@ namespace eval scan {
   # to leave room for legalization and later repair moves
   variable limit 180.0
   # and on the legalized places, where only small repair moves follow
-  variable order_limits {180.0 184.0 188.0 192.0}
+  variable order_limits {174.0 178.0 182.0 186.0 190.0}
   # the first pass a little under the rest, for the cells that legalization moves
-  variable first_limit 176.0
+  variable first_limit 172.0
+  variable adapt_limit 176.0
+  # the lane's eight chains hold 708 to 710 scan flops (test description of
+  # run lane-5), which the top's shares make up
   variable options [list --east 0-13 --turn "14:120,3450;15-18:150,3250;24-29:100,1600" \
-    --corner-rows 7 --margin 5 --spread 8]
+    --corner-rows 7 --margin 5 --spread 12 --lane-lengths 710,709,709,710,708,709,709,709]
 }
 
 proc scan::write_places { path } {
@@ -151,7 +154,7 @@ proc scan::apply_order { order { moves_only 0 } } {
   return [list $moved $ports_moved]
 }
 
-proc stitch_top_chains { } {
+proc stitch_top_chains { { passes {1 2 3} } } {
   set block [occ::block]
   set chain_count 32
   # First pass: the registers move and are legalized. Second pass, on the
@@ -161,13 +164,13 @@ proc stitch_top_chains { } {
   # with nothing moved, so that legalization adds no length to a hop; it takes
   # the first of its limits that the places allow. The flow stops if a pass
   # finds no order.
-  foreach pass {1 2 3} {
+  foreach pass $passes {
     set places $::env(RESULTS_DIR)/scan_places_$pass.txt
     set order $::env(RESULTS_DIR)/scan_order_$pass.txt
     scan::write_places $places
     switch $pass {
       1 { set tries [list [list $::scan::first_limit]] }
-      2 { set tries [list [list $::scan::limit --order-only --adapt]] }
+      2 { set tries [list [list $::scan::adapt_limit --order-only --adapt]] }
       3 { set tries [lmap limit $::scan::order_limits { list $limit --order-only }] }
     }
     set done 0

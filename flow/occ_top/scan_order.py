@@ -177,6 +177,8 @@ def main():
     ap.add_argument("--south-band", type=float, default=150.0)
     ap.add_argument("--south-margin", type=int, default=10)
     ap.add_argument("--attempts", type=int, default=12)
+    ap.add_argument("--pair-span", type=float, default=16.0,
+                    help="furthest apart a synchronizer's two stages travel as one node")
     ap.add_argument("--order-only", action="store_true",
                     help="move no register, only order the chains on the places given")
     ap.add_argument("--adapt", action="store_true",
@@ -206,6 +208,21 @@ def main():
     limit = args.limit
     core, macros, lane_pins, ports, cells, clocks = read_places(args.places)
 
+    # A synchronizer's second stage moves beside its first stage (the first
+    # pass only: the later ones find them legalized side by side)
+    early_moves = []
+    if not args.order_only:
+        for c in sorted(cells):
+            if "first_stage" not in c:
+                continue
+            for second in ("sync_out", "second_stage"):
+                partner = c.replace("first_stage", second)
+                if partner in cells and distance(cells[c], cells[partner]) <= 40.0:
+                    spot = (cells[c][0] + 5.0, cells[c][1])
+                    early_moves.append((partner, spot))
+                    cells[partner] = spot
+                    break
+
     # A synchronizer's first stage and its second stage travel as one node,
     # so that the first stage is always followed by a cell of its own clock
     for c in sorted(cells):
@@ -213,7 +230,7 @@ def main():
             continue
         for second in ("sync_out", "second_stage"):
             partner = c.replace("first_stage", second)
-            if partner in cells and distance(cells[c], cells[partner]) <= 40.0:
+            if partner in cells and distance(cells[c], cells[partner]) <= args.pair_span:
                 node = c + "|" + partner
                 cells[node] = ((cells[c][0] + cells[partner][0]) / 2.0, (cells[c][1] + cells[partner][1]) / 2.0)
                 clocks[node] = clocks[c]
@@ -236,7 +253,7 @@ def main():
         return any(b[0] - margin < p[0] < b[2] + margin and b[1] - margin < p[1] < b[3] + margin
                    for b in macros.values())
 
-    moves = []
+    moves = list(early_moves)
     for c, p in sorted(cells.items()):
         if "|" in c:
             continue
@@ -745,6 +762,38 @@ def main():
             count[chain] -= weight(name)
         if done:
             free.discard(name)
+
+    # A cell still out goes in after a cell within a hop, with the stretch
+    # after it reversed so that both new hops stay within the limit (2-opt)
+    for name in sorted(free):
+        p = place[name]
+        best = None
+        for k, leg in enumerate(legs):
+            chain = leg["chain"]
+            if count[chain] + weight(name) > cap[chain]:
+                continue
+            pts = points(leg)
+            cells_k = leg["cells"]
+            for m in range(len(cells_k) + 1):
+                if distance(pts[m], p) > limit:
+                    continue
+                # cells_k[m:j+1] reversed follows the new cell
+                for j in range(m, len(cells_k)):
+                    nxt = pts[j + 2]
+                    if distance(p, pts[j + 1]) <= limit and distance(pts[m + 1], nxt) <= limit:
+                        extra = (distance(pts[m], p) + distance(p, pts[j + 1]) + distance(pts[m + 1], nxt)
+                                 - distance(pts[m], pts[m + 1]) - distance(pts[j + 1], nxt))
+                        if best is None or extra < best[0]:
+                            best = (extra, k, m, j)
+        if best is None:
+            continue
+        _, k, m, j = best
+        unindex_leg(k)
+        cells_k = legs[k]["cells"]
+        legs[k]["cells"] = cells_k[:m] + [name] + cells_k[m:j + 1][::-1] + cells_k[j + 1:]
+        index_leg(k)
+        count[legs[k]["chain"]] += weight(name)
+        free.discard(name)
 
     # A synchronizer's first stage goes right before its second stage, so
     # that it never ends a run of its clock and feeds a lockup latch

@@ -11,6 +11,10 @@ source $::env(OCC_FLOW)/lib.tcl
 
 namespace eval occ {
   variable spine_count 0
+  # the lanes' west and east edges and their middle, in database units
+  variable lanes_west [[[[occ::block] findInst u_lane0] getBBox] xMin]
+  variable lanes_east [[[[occ::block] findInst u_lane0] getBBox] xMax]
+  variable lanes_middle [expr { ($lanes_west + $lanes_east) / 2 }]
 }
 
 proc occ::iterm_point { iterm } {
@@ -28,6 +32,21 @@ proc occ::iterm_point { iterm } {
 # Groups of at most limit items, each within span on both sides, by halving
 # the items along their longer side
 proc occ::split_groups { items limit span } {
+  # Loads west and east of the lanes never share a buffer: the top has no
+  # horizontal track over a lane, and such a branch overflowed there
+  set xs [lmap item $items { lindex $item 1 }]
+  if { [tcl::mathfunc::min {*}$xs] < $::occ::lanes_west && [tcl::mathfunc::max {*}$xs] > $::occ::lanes_east } {
+    set west {}
+    set east {}
+    foreach item $items {
+      if { [lindex $item 1] < $::occ::lanes_middle } {
+        lappend west $item
+      } else {
+        lappend east $item
+      }
+    }
+    return [concat [occ::split_groups $west $limit $span] [occ::split_groups $east $limit $span]]
+  }
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
