@@ -24,9 +24,9 @@ into the east column; the strip under the gap between the list SRAMs; cells
 beside the list SRAMs down to the strip; cells by the scan ports; and along
 the east column, the north band and the west column, every stretch of a hop's
 length gets a cell for each chain that passes and a margin. A register moves
-at most --near um, or --far um where it loads rarely (thresholds, status,
-the register port on host_clk). Synchronizers, read registers at the SRAM
-pins and the combiner's other registers stay.
+at most --near um, or --far um in the register port on host_clk.
+Synchronizers, read registers at the SRAM pins and the combiner's registers
+stay.
 
 Then the legs are found:
 1. The east legs together, as a minimum-cost flow through the cells (each
@@ -277,12 +277,17 @@ def main():
     corner = (lane0[2], lane0[3])
     keep = ("first_stage", "sync_out", "read_register", "input_error")
 
-    # Registers that load rarely (thresholds, status, the register port on
-    # host_clk) may move far; any other register a short way only
-    relaxed = ("threshold", "status", "snapshot", "u_reg_file.", "blocks_started", "fields_started", "held_")
+    # Only the register port's registers, on host_clk with a 40 ns period,
+    # may move far; any other register a short way only. The core's
+    # threshold and status registers load in the core_clk cycle like the rest
+    # (the combiner compares against its working thresholds every cycle, and
+    # the status snapshot takes the live counters), and in run top-21 the
+    # threshold registers moved up to 1.5 mm set the worst setup path. The
+    # combiner's registers, on the top's critical path, stay where they are.
+    relaxed = ("u_reg_file.",)
 
     def movable(c, to=None):
-        if any(k in c for k in keep) or (c.startswith("u_combiner.") and "threshold" not in c):
+        if any(k in c for k in keep) or c.startswith("u_combiner."):
             return False
         reach = args.far if any(k in c for k in relaxed) else args.near
         return to is None or distance(cells[c], to) <= reach
