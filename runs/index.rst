@@ -196,3 +196,14 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0 router markers, 0 antenna nets; kit deck clean (4,686 s), LVS 11 of 11
      - 26,916 / 483,529 um2
      - `top-20 <top-20.rst>`__ (SIGNOFF PASS, 30 checks; figures written to runs/signoff.csv)
+   * - top-21
+     - f870ced, branch ``scan-order`` (RTL 011a026)
+     - top
+     - new scan order from global placement; routed, final ECO not run
+     - -0.057 (route stage's repair, 0.1 ns margin)
+     - \-
+     - +0.062 (route stage's repair)
+     - 0
+     - 0 after detailed route; the repair's reroute not finished
+     - \-
+     - `top-21 <top-21.rst>`__ (hops up to 186.5 um, chains 1.99% apart after the tree)

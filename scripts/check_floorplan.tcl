@@ -43,7 +43,9 @@ proc target { name default } {
 set halo_um [target HALO 10]
 set scan_hop_um [target HOP 200.0]
 set chain_spread_pct [target CHAIN_SPREAD 2.0]
-set lane_chain_length [target LANE_CHAIN 663]
+# Scan flops in each of the lane's eight chains, by chain (test description of
+# run lane-5); a single number serves for every chain
+set lane_chain_length [target LANE_CHAIN {710 709 709 710 708 709 709 709}]
 
 # Flow settings
 set halo [setting MACRO_PLACE_HALO]
@@ -261,9 +263,16 @@ proc check_chains { in_pattern chain_count } {
       set previous $here
     }
     set longest [expr { max($longest, [occ::distance $previous [occ::port_position $out_wanted]]) }]
+    # Length in shift cycles: a scan flop counts one and a lane its chain's
+    # length; a lockup latch passes its data within the cycle and counts none
     set length 0
     foreach cell $cells {
-      incr length [expr { [llength $cell] == 2 ? $::lane_chain_length : 1 }]
+      if { [llength $cell] == 2 } {
+        set bit [lindex $cell 1]
+        incr length [expr { [llength $::lane_chain_length] == 8 ? [lindex $::lane_chain_length $bit] : $::lane_chain_length }]
+      } elseif { ![string match sg13g2_dll* [[$cell getMaster] getName]] } {
+        incr length
+      }
     }
     lappend lengths $length
   }

@@ -51,7 +51,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19 |
 | global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18, top-19 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 709 to 711, longest hop 174 um; top: 748 to 761 (1.71%), hops up to 2,750 um (open, DR-20); shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-20 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top: 792 to 806 flops (1.74%), hops up to 2,750 um (open, DR-20); new top order (run top-21, not signed off): 789 to 805 flops (1.99%), longest hop 186.5 um after the clock tree; shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-20; top-21, f870ced (branch `scan-order`) |
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.66% on VSS, 0.60% on VDD (7.9 mV), fed at the six TopMetal2 taps per rail | lane-5; top-20 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.42% (1,309 cells) | lane-5, top-20, `scripts/check_targets.tcl` |
 | DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (4,686 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge counted) marks 2 gates above 220 (245.3) | lane-5; top-20 |
@@ -103,11 +103,13 @@ Liberty view per corner, one corner a session) and the test description of both 
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
-- the top's scan hops (DR-20): up to 2,750 um against 200 um. With the scan ports where they are,
-  the corner north of `u_lane0`'s west end holds no scan cell, and the 2% length rule caps a chain
-  at about 100 top cells, so the eight chains through `u_lane0` cannot take the north band and the
-  east column alone. A trial stitching at placement reached 620 um at a 3.91% spread; the fix
-  needs the scan ports or scan cells placed for it, and a new run of the top from placement;
+- the top's scan hops (DR-20): up to 2,750 um against 200 um in the signed-off run top-20. The
+  order that meets the rule is on branch `scan-order` (commit f870ced): the chains are found
+  as flows through the placed cells, registers move into the narrow places that the flows' minimum
+  cuts name, and the order is taken again on the legal places and before the clock tree (see
+  `runs/top-21.rst`). Its run top-21 is routed (hops up to 186.5 um and chains 1.99% apart after the clock tree), but
+  setup is 0.12 ns behind top-19 at the route stage, and its final ECO and sign-off are still to run. It is not on `main` until it is signed off,
+  so that `make top` here still rebuilds the signed-off run;
 - flat timing across the hierarchy (`tests/flat_timing/run.sh`) fails at slow in func and mbist:
   -0.138 ns setup on a combiner path of the top alone, which sign-off reads at +0.093 ns on the
   flow's older copy of the cell Liberty, and -0.013 ns recovery of the core reset into `u_lane0`;
