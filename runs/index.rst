@@ -200,10 +200,10 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - f870ced, branch ``scan-order`` (RTL 011a026)
      - top
      - new scan order from global placement; routed, final ECO not run
-     - -0.057 (route stage's repair, 0.1 ns margin)
+     - -0.71 (route stage, sign-off's extraction)
      - \-
-     - +0.062 (route stage's repair)
+     - +0.04 (route stage)
      - 0
-     - 0 after detailed route; the repair's reroute not finished
-     - \-
-     - `top-21 <top-21.rst>`__ (hops up to 186.5 um, chains 1.99% apart after the tree)
+     - 0 after the route stage's reroute
+     - 27,440 / 498,174 um2
+     - `top-21 <top-21.rst>`__ (hops up to 186.5 um, chains 1.99% apart on the routed database)

@@ -96,23 +96,34 @@ Figures
      - \-
      - \-
      - 162 buffers and 24 resized for slew, then setup -0.057 ns at its 0.1 ns margin
-       (top-19: +0.065), 57 hold buffers; its reroute was at 87 violations in its 6th iteration when this was written
+       (top-19: +0.065), 57 hold buffers; its reroute ended with 0 violations after 17
+       iterations, one of them about 20 minutes on a single worker
+   * - routed (``6_1_fill.odb``, ``scripts/check_floorplan.tcl``)
+     - 186.5
+     - 789 to 805 (1.99%)
+     - with the route stage's extraction, setup -0.71 ns and hold +0.04 ns (top-19 at the same
+       point: -0.10 ns and +0.03 ns)
+
+The routed database holds 27,440 cells as placed and 498,174 um2 of cell area (top-20: 26,916
+and 483,529 um2). Layout picture: ``runs/img/occ_top_top21_routed.png`` (the flow's own picture of
+the routed base variant); excerpt of the checks: ``runs/excerpts/occ_top_21_scan.txt``.
+
+.. image:: img/occ_top_top21_routed.png
 
 What it shows
 -------------
 
-The order meets the hop rule through the clock tree (186.5 um), with the chains 1.99% apart,
-just inside the 2% rule: the fill that balances them still leaves a few chains short where only
-full chains pass. The registers that moved cost timing: before repair the worst paths were the
-long wires into registers moved up to 1.5 mm (``u_reg_core.status_snapshot``,
-``u_sequencer.blocks_started``), driven by small gates (slew up to 3.6 ns against 2.51). The
-route stage's repair took them back to -0.057 ns, 0.12 ns behind top-19 at the same point, and the
-final ECO, which took top-19 from -0.10 ns to +0.093 ns at sign-off, is still to run.
+The order meets the hop rule on the routed database (186.5 um, against 200), with the chains
+1.99% apart, just inside the 2% rule: the fill that balances them still leaves a few chains short
+where only full chains pass. The registers that moved cost timing. Before repair the worst paths
+were the long wires into registers moved up to 1.5 mm (``u_reg_core.status_snapshot``,
+``u_sequencer.blocks_started``), driven by small gates (slew up to 3.6 ns against 2.51). After the
+route stage the top is at -0.71 ns, 0.61 ns behind top-19 at the same point; the final ECO took
+top-19 from -0.10 ns to +0.093 ns at sign-off, and is not expected to recover this much.
 
-The run did not reach sign-off in this session. Still to do, in order: the final ECO (``make top``
-continues with it), the whole sign-off, and the project's checks on its final database (scan
-shift, ``scripts/check_floorplan.tcl`` for hops and lengths, flat timing, the stricter antenna
-deck). Until then the signed-off database stays run top-20's, and the flow on ``main`` stays the
-one that built it. Next changes that the figures call for: keep the registers that the order
-moves within about 250 um unless they load once per block (the status snapshots and block
-counters are read by the host but load every cycle), and balance the chains to well within 2%.
+The run did not reach the final ECO or sign-off in this session, and the scan shift, flat timing
+and stricter antenna deck were not run on it. The signed-off database stays run top-20's, and the
+flow on ``main`` stays the one that built it. Next changes that the figures call for: keep every
+register that the order moves within about 250 um unless it loads once per block or per register
+write (the status snapshots and block counters load every cycle, so they are not such registers,
+though the order treated them so), and balance the chains to well within 2%.

@@ -51,7 +51,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19 |
 | global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18, top-19 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top: 792 to 806 flops (1.74%), hops up to 2,750 um (open, DR-20); new top order (run top-21, not signed off): 789 to 805 flops (1.99%), longest hop 186.5 um after the clock tree; shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-20; top-21, f870ced (branch `scan-order`) |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top: 792 to 806 flops (1.74%), hops up to 2,750 um (open, DR-20); new top order (run top-21, routed, not signed off): 789 to 805 flops (1.99%), longest hop 186.5 um on the routed database; shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-20; top-21, f870ced (branch `scan-order`) |
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.66% on VSS, 0.60% on VDD (7.9 mV), fed at the six TopMetal2 taps per rail | lane-5; top-20 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.42% (1,309 cells) | lane-5, top-20, `scripts/check_targets.tcl` |
 | DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (4,686 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge counted) marks 2 gates above 220 (245.3) | lane-5; top-20 |
@@ -107,8 +107,9 @@ sign-off command does not make):
   order that meets the rule is on branch `scan-order` (commit f870ced): the chains are found
   as flows through the placed cells, registers move into the narrow places that the flows' minimum
   cuts name, and the order is taken again on the legal places and before the clock tree (see
-  `runs/top-21.rst`). Its run top-21 is routed (hops up to 186.5 um and chains 1.99% apart after the clock tree), but
-  setup is 0.12 ns behind top-19 at the route stage, and its final ECO and sign-off are still to run. It is not on `main` until it is signed off,
+  `runs/top-21.rst`). Its run top-21 is routed with hops up to 186.5 um and the chains 1.99% apart, but setup
+  ends the route stage at -0.71 ns (top-19: -0.10 ns), from registers that the order moved up to
+  1.5 mm, and its final ECO and sign-off have not run. It is not on `main` until it is signed off,
   so that `make top` here still rebuilds the signed-off run;
 - flat timing across the hierarchy (`tests/flat_timing/run.sh`) fails at slow in func and mbist:
   -0.138 ns setup on a combiner path of the top alone, which sign-off reads at +0.093 ns on the
