@@ -15,11 +15,22 @@ proc need { path } {
   return $path
 }
 
-# Libraries of the corner: cells and both SRAMs, never the lane's own view
+# Libraries of the corner: cells and both SRAMs, never the lane's own view.
+# Each is the copy that the flow and the sign-off command read: the ORFS
+# platform's where it has one (the cells, revision 0.1.3, and the 512x64
+# SRAM), else the kit's. The kit's own cell Liberty is a later revision
+# (0.1.4) that neither reads.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+proc library { platform_lib kit_lib name } {
+  if { [file exists $platform_lib/$name] } {
+    return $platform_lib/$name
+  }
+  return [need $kit_lib/$name]
+}
 set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C typ_1p20V_25C typ_1p20V_25C} $corner]
-read_liberty [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+read_liberty [need $platform_lib/sg13g2_stdcell_$corner.lib]
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty [need $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]
+  read_liberty [library $platform_lib $kit/sg13g2_sram/lib ${sram}_$sram_corner.lib]
 }
 
 # Netlists: the lane's first, so that the top links its copies to it

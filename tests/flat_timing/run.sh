@@ -4,6 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 top_out=${FLAT_TOP_OUT:-$root/build/signoff/occ_top}
 lane_out=${FLAT_LANE_OUT:-$root/build/signoff/occ_lane}
 build=$root/build/flat_timing
