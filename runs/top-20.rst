@@ -130,6 +130,10 @@ The project's own checks on this run:
   delays along this path are 2 to 3% higher. Hold passes everywhere (+0.058 ns slow, +0.017 ns
   fast). The half-cycle scan path from a lockup latch into ``u_lane3`` that failed on top-19
   (-0.626 ns) is gone with the lockups moved beside the lane pins.
+  Run again with the script of commit 99e6ce5, which reads the cell Liberty that the flow and
+  the sign-off command read (the platform's copy, revision 0.1.3), on the same sign-off outputs:
+  all 8 mode and corner runs pass, setup +0.049 ns (func and mbist at slow), hold +0.139 ns at
+  slow and +0.061 ns at fast. Excerpt: ``runs/excerpts/occ_top_20_flat_timing.txt``.
 - The stricter antenna deck (``tests/antenna_strict/run.sh``): 16 gates marked, 14 between 200 and
   220, and 2 above 220 (245.3, side by side in the north band at x 1744.9 um), against 485 above
   220 on top-19.

@@ -21,8 +21,8 @@ database of run top-19 after the final ECO (`flow/occ_top/final_eco.tcl`, `final
 `final_timing.tcl`), and gave SIGNOFF PASS with 30 checks passed (flow of commit 566f158, RTL
 of commit 011a026). Setup is met by 0.093 ns and hold by 0.072 ns. Record in `runs/top-20.rst`,
 excerpt in `runs/excerpts/occ_top_signoff.txt`, figures in `runs/signoff.csv`. The project's own checks that
-the sign-off command does not make still leave items open: the top's scan hops, flat timing across
-the hierarchy and the stricter antenna deck (see [Status](#status)).
+the sign-off command does not make still leave items open: the top's scan hops and the stricter antenna deck;
+flat timing across the hierarchy passes on the sign-off command's cell Liberty (see [Status](#status)).
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -41,7 +41,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.093 ns setup, +0.072 ns hold at sign-off (whole run), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the kit's Liberty revision 0.1.4): -0.138 ns setup on one top path that sign-off reads at +0.093, hold +0.017 ns | lane-5, c08e130; lane-6, 20a08c1; top-20, 566f158 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.093 ns setup, +0.072 ns hold at sign-off (whole run), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.049 ns, hold +0.139 ns slow and +0.061 ns fast; on the kit's later Liberty revision 0.1.4 the same run read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-20, 566f158; flat timing of 99e6ce5 on top-20 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-20 sign-off |
@@ -111,9 +111,11 @@ sign-off command does not make):
   ends the route stage at -0.71 ns (top-19: -0.10 ns), from registers that the order moved up to
   1.5 mm, and its final ECO and sign-off have not run. It is not on `main` until it is signed off,
   so that `make top` here still rebuilds the signed-off run;
-- flat timing across the hierarchy (`tests/flat_timing/run.sh`) fails at slow in func and mbist:
-  -0.138 ns setup on a combiner path of the top alone, which sign-off reads at +0.093 ns on the
-  flow's older copy of the cell Liberty, and -0.013 ns recovery of the core reset into `u_lane0`;
+- the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
+  platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which the
+  top's worst path of run top-20 reads -0.138 ns (a combiner path that sign-off reads at
+  +0.093 ns) and the core reset into `u_lane0` -0.013 ns of recovery. Neither the flow nor the
+  sign-off command has been run on the later revision;
 - the stricter antenna deck (`tests/antenna_strict/run.sh`) marks 2 gates above a ratio of 220
   (245.3);
 - `make signoff` (every level from a clean checkout) has not been run end to end; each of its
