@@ -238,6 +238,7 @@ test-scripts: test-top
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb
 	! tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb --inject
 	! python3 tests/antenna_strict/ratios.py tests/cases/antenna_strict_over.lyrdb 200 220
+	tests/tap_trst/run.sh
 
 # Sign-off of every level from a clean checkout: both levels to GDS with the lane's
 # views, the sign-off command on each level, and the project's own scripts on the

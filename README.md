@@ -72,6 +72,7 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
     make early         # signoff --early on each level
     signoff run signoff/occ_lane.toml   # whole sign-off of a level
     tests/flat_timing/run.sh            # flat timing of the top, after both levels' sign-off runs
+    tests/tap_trst/run.sh               # the bench's TRST* assertion, seen to fail on a TAP that breaks its premise
     make signoff       # every level from a clean checkout, sign-off and the own scripts
 
 `make test` runs the bench, coverage and mutants at both levels, the lane through global
