@@ -184,7 +184,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0
      - 0 (sign-off)
      - 37,268 / 61.3%
-     - `top-19 <top-19.rst>`__ (SIGNOFF PASS, 29 checks; record check within 2% of runs/signoff.csv)
+     - described in `top-19 <top-19.rst>`__, last section (SIGNOFF PASS, 29 checks; record check within 2% of runs/signoff.csv)
    * - top-20
      - 566f158 (RTL 011a026)
      - top
