@@ -15,8 +15,11 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_top/config.mk WORK_HOME=$(CURDIR)
 
 LANE_RESULTS = build/occ_lane/results/ihp-sg13g2/occ_lane/base
 TOP_RESULTS = build/occ_top/results/ihp-sg13g2/occ_top/base
-# The top's final ECO (flow/occ_top/final_eco.tcl) writes the variant that is signed off
-TOP_FINAL = build/occ_top/results/ihp-sg13g2/occ_top/eco
+# The top's final ECO (flow/occ_top/final_eco.tcl) writes the variant eco, and the
+# strict antenna round (flow/occ_top/strict_antenna.tcl) on it the variant eco2,
+# which is signed off
+TOP_ECO = build/occ_top/results/ihp-sg13g2/occ_top/eco
+TOP_FINAL = build/occ_top/results/ihp-sg13g2/occ_top/eco2
 CORNERS_OF_VIEWS = slow typ fast
 
 # A stage whose own scripts changed in content since it was built is removed, so
@@ -132,18 +135,18 @@ top-base: top-route
 # ECO_REROUTE_NETS names nets that the route stage left with a short.
 ECO_REROUTE_NETS ?= net4022
 top: top-base
-	@$(call restart,$(TOP_FINAL)/6_0_eco.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb)
-	if [ ! -e $(TOP_FINAL)/6_0_eco.odb ]; then \
-	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_1_fill.* $(TOP_FINAL)/6_final.* && \
-	  cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/5_eco_in.odb && \
-	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_eco_in.sdc && \
+	@$(call restart,$(TOP_ECO)/6_0_eco.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb)
+	if [ ! -e $(TOP_ECO)/6_0_eco.odb ]; then \
+	  mkdir -p $(TOP_ECO) && rm -f $(TOP_ECO)/6_1_fill.* $(TOP_ECO)/6_final.* && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_in.odb && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/5_eco_in.sdc && \
 	  $(TOP) FLOW_VARIANT=eco ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco && \
-	  rm -f $(TOP_FINAL)/5_eco_in.odb || exit 1; \
+	  rm -f $(TOP_ECO)/5_eco_in.odb || exit 1; \
 	fi
-	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl $(TOP_FINAL)/6_0_eco.odb)
-	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
-	  rm -f $(TOP_FINAL)/6_final.* && \
+	@$(call restart,$(TOP_ECO)/6_1_fill.odb,flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl $(TOP_ECO)/6_0_eco.odb)
+	if [ ! -e $(TOP_ECO)/6_1_fill.odb ]; then \
+	  rm -f $(TOP_ECO)/6_final.* && \
 	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=1 ECO_IN=6_0_eco.odb ECO_OUT=6_0_antenna_1.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_1 && \
 	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=2 ECO_IN=6_0_antenna_1.odb ECO_OUT=6_0_antenna_2.odb run \
@@ -156,16 +159,27 @@ top: top-base
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_timing.tcl RUN_LOG_NAME_STEM=6_0_timing_2 && \
 	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=4 ECO_IN=6_0_timing_2.odb ECO_OUT=6_1_fill.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_4 && \
-	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc && \
-	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc || exit 1; \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc || exit 1; \
 	fi
-	[ -e $(TOP_FINAL)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco do-6_report do-gds
+	[ -e $(TOP_ECO)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco do-6_report do-gds
+	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/strict_antenna.tcl flow/occ_top/strict_antenna_pins.txt $(TOP_ECO)/6_final.odb)
+	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
+	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_final.* && \
+	  cp $(TOP_ECO)/6_final.odb $(TOP_FINAL)/5_eco_in.odb && \
+	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/5_eco_in.sdc && \
+	  $(TOP) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/occ_top/strict_antenna.tcl RUN_LOG_NAME_STEM=6_0_strict_antenna && \
+	  rm -f $(TOP_FINAL)/5_eco_in.odb && \
+	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc && \
+	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/6_final.sdc || exit 1; \
+	fi
+	[ -e $(TOP_FINAL)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # The top's hand-off views, each corner in a session of its own
 .PHONY: top-views
 top-views:
 	for corner in $(CORNERS_OF_VIEWS); do \
-	  $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/occ_top/views.tcl CORNERS=$$corner \
+	  $(TOP) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/occ_top/views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 

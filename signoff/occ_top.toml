@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/occ_top/results/ihp-sg13g2/occ_top/base/1_2_yosys.v"
-odb = "build/occ_top/results/ihp-sg13g2/occ_top/eco/6_final.odb"
-gds = "build/occ_top/results/ihp-sg13g2/occ_top/eco/6_final.gds"
+odb = "build/occ_top/results/ihp-sg13g2/occ_top/eco2/6_final.odb"
+gds = "build/occ_top/results/ihp-sg13g2/occ_top/eco2/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
