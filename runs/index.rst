@@ -199,7 +199,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
    * - top-21
      - f870ced, branch ``scan-order`` (RTL 011a026)
      - top
-     - new scan order from global placement; routed, final ECO not run
+     - new scan order from global placement; routed, final ECO started (not ended)
      - -0.71 (route stage, sign-off's extraction)
      - \-
      - +0.04 (route stage)
@@ -207,3 +207,25 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0 after the route stage's reroute
      - 27,440 / 498,174 um2
      - `top-21 <top-21.rst>`__ (hops up to 186.5 um, chains 1.99% apart on the routed database)
+   * - top-22
+     - e32944a, branch ``scan-order-22`` (RTL 011a026)
+     - top
+     - scan order with short register moves; routed, final ECO started
+     - -0.15 (route stage, sign-off's extraction)
+     - \-
+     - +0.07 (route stage)
+     - 0
+     - 11 after the route stage's capped reroute
+     - \-
+     - `top-22 <top-22.rst>`__ (hops up to 191.5 um, chains 1.62% apart after the tree)
+   * - top-23
+     - 4928e4b (RTL 011a026)
+     - top
+     - top-20's database with two diodes at SRAM address pins (variant ``eco2``); GDS, sign-off
+     - +0.092 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 26,918 / 483,539 um2
+     - `top-23 <top-23.rst>`__ (SIGNOFF PASS, 31 checks; stricter antenna deck: none above 220)

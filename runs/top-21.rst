@@ -127,3 +127,19 @@ flow on ``main`` stays the one that built it. Next changes that the figures call
 register that the order moves within about 250 um unless it loads once per block or per register
 write (the status snapshots and block counters load every cycle, so they are not such registers,
 though the order treated them so), and balance the chains to well within 2%.
+
+The final ECO, run later
+------------------------
+
+The final ECO (``make top`` on the branch, variant ``eco``, ``NUM_CORES=7``) ran later on the
+routed database. With sign-off's extraction it started at -0.515 ns setup (worst endpoint
+``u_combiner.min_lane[0][2]``); buffering and sizing on the long nets (95 buffers in 117 nets for
+slew and load) and setup repair with buffering allowed reached +0.006 ns at its 0.1 ns margin,
+with 24 hold buffers (hold +0.080 ns), and its reroute ended with 0 violations. The first antenna
+round found 318 nets over the ratio (run top-20: 197) and put 267 diodes and 133 buffers at the
+largest size; its reroute fell from 33,277 violations to 65 by the 11th iteration and then stayed
+more than 30 minutes in one tile of the 12th with a single worker busy. The run was left there;
+it has no sign-off. Its worst path with sign-off's extraction before the ECO (``report_checks``
+on the route stage's database): ``u_combiner.working_thresholds[10]``, moved about 1.5 mm by the
+order, through a 1.26 ns ``buf_1`` wire to a combiner register, -0.709 ns. Run top-22 keeps those
+registers in place.

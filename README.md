@@ -11,7 +11,7 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
-![occ_top, routed with the four lanes as abstracts (run top-20)](runs/img/occ_top_final.png)
+![occ_top, routed with the four lanes as abstracts (run top-20, signed off as run top-23 with two diodes added)](runs/img/occ_top_final.png)
 
 Sign-off stands as follows. `occ_lane` gave SIGNOFF PASS on the database of run lane-5 (flow of
 commit c08e130; record in `runs/lane-5.rst`, excerpt in `runs/excerpts/occ_lane_signoff.txt`),
@@ -19,10 +19,14 @@ again on a rebuild of the same flow (run lane-6), and again on that database wit
 at its freeze (run lane-7). `occ_top` went through its whole sign-off on run top-20, the routed
 database of run top-19 after the final ECO (`flow/occ_top/final_eco.tcl`, `final_antenna.tcl`,
 `final_timing.tcl`), and gave SIGNOFF PASS with 30 checks passed (flow of commit 566f158, RTL
-of commit 011a026). Setup is met by 0.093 ns and hold by 0.072 ns. Record in `runs/top-20.rst`,
-excerpt in `runs/excerpts/occ_top_signoff.txt`, figures in `runs/signoff.csv`. The project's own checks that
-the sign-off command does not make still leave items open: the top's scan hops and the stricter antenna deck;
-flat timing across the hierarchy passes on the sign-off command's cell Liberty (see [Status](#status)).
+of commit 011a026; record in `runs/top-20.rst`, figures in `runs/signoff.csv`). The database
+signed off now is run top-23: run top-20's after one more scripted stage
+(`flow/occ_top/strict_antenna.tcl`, variant `eco2`, commit 4928e4b) that puts a diode under two
+SRAM address pins whose gates inside the SRAM the stricter antenna deck read at a ratio of 245.3.
+It gave SIGNOFF PASS with 31 checks passed; setup is met by 0.092 ns and hold by 0.072 ns
+(record in `runs/top-23.rst`, excerpt in `runs/excerpts/occ_top_23_signoff.txt`). The project's
+own checks that the sign-off command does not make pass on it, flat timing across the hierarchy
+and the stricter antenna deck included, except the top's scan hops (see [Status](#status)).
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -41,20 +45,20 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.093 ns setup, +0.072 ns hold at sign-off (whole run), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.049 ns, hold +0.139 ns slow and +0.061 ns fast; on the kit's later Liberty revision 0.1.4 the same run read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-20, 566f158; flat timing of 99e6ce5 on top-20 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.092 ns setup, +0.072 ns hold at sign-off (whole run; top-20: +0.093, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.050 ns, hold +0.139 ns slow and +0.061 ns fast; on the kit's later Liberty revision 0.1.4, run top-20 read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-20, 566f158; top-23, 4928e4b |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
-| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-20 sign-off |
+| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-20 and top-23 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,246 synthesized; 26,916 as placed at the end (lanes and SRAMs as instances) | top-20 |
+| cells, top | about 10,000 planned | 17,246 synthesized; 26,918 as placed at the end (lanes and SRAMs as instances) | top-23 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19 |
 | global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18, top-19 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top: 792 to 806 flops (1.74%), hops up to 2,750 um (open, DR-20); new top order (run top-21, routed, not signed off): 789 to 805 flops (1.99%), longest hop 186.5 um on the routed database; shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-20; top-21, f870ced (branch `scan-order`) |
-| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.66% on VSS, 0.60% on VDD (7.9 mV), fed at the six TopMetal2 taps per rail | lane-5; top-20 sign-off |
-| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.42% (1,309 cells) | lane-5, top-20, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (4,686 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge counted) marks 2 gates above 220 (245.3) | lane-5; top-20 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top (signed off): 792 to 806 flops (1.74%), hops up to 2,750 um (open, DR-20); new top order, not signed off: run top-21 789 to 805 flops (1.99%), longest hop 186.5 um on the routed database; run top-22 791 to 804 flops (1.62%), longest hop 191.5 um after the clock tree, routed; shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-23; top-21, f870ced (branch `scan-order`); top-22, e32944a (branch `scan-order-22`) |
+| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.66% on VSS, 0.60% on VDD (7.9 mV), fed at the six TopMetal2 taps per rail; passes again at top-23's sign-off | lane-5; top-20 and top-23 sign-off |
+| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.42% (1,309 cells) | lane-5, top-23, `scripts/check_targets.tcl` |
+| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (5,128 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 14 gates between 200 and 220 and none above 220 (top-20: 2 at 245.3) | lane-5; top-23 |
 | mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20); top lines 99.7%, branches 98.8% | b511d83, 011a026 |
 
 ## Building and testing
@@ -98,26 +102,28 @@ must fail.
 Closed: full-size RTL of both levels, frozen at commit 011a026; the testbench's twelve runs on RTL
 and on the synthesized and final netlists of both levels; coverage and mutants at both levels;
 `occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-7); `occ_top` signed off (SIGNOFF PASS,
-run top-20, figures in `runs/signoff.csv`); the top's hand-off views (`make top-views`: LEF and a
+run top-20, and run top-23 on its database with two diodes added, which `make top` now builds);
+flat timing across the hierarchy and the stricter antenna deck pass on run top-23; the top's hand-off views (`make top-views`: LEF and a
 Liberty view per corner, one corner a session) and the test description of both levels
 (`doc/test_description.rst`, `doc/test_description_top.rst`, from `make test-description`).
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
-- the top's scan hops (DR-20): up to 2,750 um against 200 um in the signed-off run top-20. The
-  order that meets the rule is on branch `scan-order` (commit f870ced): the chains are found
-  as flows through the placed cells, registers move into the narrow places that the flows' minimum
-  cuts name, and the order is taken again on the legal places and before the clock tree (see
-  `runs/top-21.rst`). Its run top-21 is routed with hops up to 186.5 um and the chains 1.99% apart, but setup
-  ends the route stage at -0.71 ns (top-19: -0.10 ns), from registers that the order moved up to
-  1.5 mm, and its final ECO and sign-off have not run. It is not on `main` until it is signed off,
-  so that `make top` here still rebuilds the signed-off run;
+- the top's scan hops (DR-20): up to 2,750 um against 200 um in the signed-off runs top-20 and
+  top-23. The order that meets the rule is on branches `scan-order` (commit f870ced) and
+  `scan-order-22` (commit e32944a): the chains are found as flows through the placed cells,
+  registers move into the narrow places that the flows' minimum cuts name, and the order is taken
+  again on the legal places and before the clock tree (see `runs/top-21.rst`). Run top-21 moved
+  some registers up to 1.5 mm and ended the route stage at -0.71 ns; run top-22 moves only the
+  register port's registers far, has hops up to 191.5 um and chains 1.62% apart after the tree, and
+  ends the route stage at -0.15 ns (top-19: -0.10 ns). Neither has finished its final ECO: their
+  reroutes stall for up to 35 minutes a pass on a few tiles in the west column beside
+  `u_lane2`'s scan pins, where six chains turn (`runs/top-22.rst`). Neither branch is on `main`
+  until its run is signed off, so that `make top` here still rebuilds the signed-off run;
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
   platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which the
   top's worst path of run top-20 reads -0.138 ns (a combiner path that sign-off reads at
   +0.093 ns) and the core reset into `u_lane0` -0.013 ns of recovery. Neither the flow nor the
   sign-off command has been run on the later revision;
-- the stricter antenna deck (`tests/antenna_strict/run.sh`) marks 2 gates above a ratio of 220
-  (245.3);
 - `make signoff` (every level from a clean checkout) has not been run end to end; each of its
   steps has run on its own on these databases.
