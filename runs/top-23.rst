@@ -46,7 +46,12 @@ Figures
   run top-20 in ``runs/signoff.csv``. Excerpt: ``runs/excerpts/occ_top_23_signoff.txt``.
 - Flat timing across the hierarchy (``tests/flat_timing/run.sh``, on this sign-off's outputs and
   the lane's of run lane-7): all 8 mode and corner runs pass, setup +0.050 ns (func and mbist at
-  slow), hold +0.139 ns at slow and +0.061 ns at fast.
+  slow), hold +0.139 ns at slow and +0.061 ns at fast. With every period halved (``--inject``)
+  all 8 fail on slack (func at slow -4.393 ns), as they must, and the script exits 0 on that;
+  with the top's outputs missing it exits 1 (8 runs without a result). Before commit e77f575 the
+  ``--inject`` runs never reached the timer: the script passed the scale as
+  an expanded word that the shell took for a command (status 127), and ``make signoff`` counted
+  that failure as the one it wanted.
 
 Layout picture of the two diodes under the SRAM's lower edge (KLayout, every layer, x 1,725 to
 1,770 um, y 3,575 to 3,615 um; the SRAM is the upper part): ``runs/img/occ_top_top23_diodes.png``.
