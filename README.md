@@ -70,7 +70,7 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
     make test          # the landing checks that CI runs (.ci/run)
     make lane          # occ_lane to GDS, under build/occ_lane
     make lane-abstract # its LEF and one Liberty view per corner
-    make top           # occ_top to GDS, with the lane's views, then its final ECO (variant eco)
+    make top           # occ_top to GDS, with the lane's views, then its final ECO (variant eco) and strict antenna round (eco2)
     make top-views     # its LEF and one Liberty view per corner
     make test-description  # chain and MBIST description of each level, after the scan shift runs
     make early         # signoff --early on each level
