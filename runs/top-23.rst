@@ -53,6 +53,9 @@ Figures
   an expanded word that the shell took for a command (status 127), and ``make signoff`` counted
   that failure as the one it wanted.
 
+- ``make top-views`` wrote the top's LEF and its three Liberty views from this database, one
+  corner a session (a clock-to-output arc reads 6.39, 4.02 and 2.73 ns at slow, typical and fast).
+
 Layout picture of the two diodes under the SRAM's lower edge (KLayout, every layer, x 1,725 to
 1,770 um, y 3,575 to 3,615 um; the SRAM is the upper part): ``runs/img/occ_top_top23_diodes.png``.
 

@@ -104,7 +104,7 @@ and on the synthesized and final netlists of both levels; coverage and mutants a
 `occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-7); `occ_top` signed off (SIGNOFF PASS,
 run top-20, and run top-23 on its database with two diodes added, which `make top` now builds);
 flat timing across the hierarchy and the stricter antenna deck pass on run top-23; the top's hand-off views (`make top-views`: LEF and a
-Liberty view per corner, one corner a session) and the test description of both levels
+Liberty view per corner, one corner a session; written again from run top-23's database) and the test description of both levels
 (`doc/test_description.rst`, `doc/test_description_top.rst`, from `make test-description`).
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
