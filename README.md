@@ -117,8 +117,9 @@ sign-off command does not make):
   some registers up to 1.5 mm and ended the route stage at -0.71 ns; run top-22 moves only the
   register port's registers far, has hops up to 191.5 um and chains 1.62% apart after the tree, and
   ends the route stage at -0.15 ns (top-19: -0.10 ns). Neither has finished its final ECO: their
-  reroutes stall for up to 35 minutes a pass on a few tiles in the west column beside
-  `u_lane2`'s scan pins, where six chains turn (`runs/top-22.rst`). Neither branch is on `main`
+  reroutes stall for up to 35 minutes a pass on one or a few tiles; for run top-22 these lie in
+  the west column beside `u_lane2`'s scan pins, where six chains turn (`runs/top-22.rst`; where
+  top-21's stalled was not read). Neither branch is on `main`
   until its run is signed off, so that `make top` here still rebuilds the signed-off run;
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
   platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which the
