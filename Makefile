@@ -201,17 +201,15 @@ check-floorplan-lane:
 check-floorplan-top:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# The check must fail on a lane outline that misses its aspect, and on a database that is not there
+# The check must fail on a lane outline that misses its aspect, and on a database
+# that is not there, each with its own miss (tests/expect_fail.sh)
 check-floorplan-fails:
-	if $(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	    CHECK_ASPECT=3.5; then \
-	  echo "check_floorplan passed a wrong expectation"; exit 1; \
-	fi
-	if $(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	    CHECK_ODB=$(CURDIR)/build/occ_lane/no_such.odb; then \
-	  echo "check_floorplan passed without a database"; exit 1; \
-	fi
-	echo "check_floorplan failed on both bad inputs, as it must"
+	tests/expect_fail.sh '^MISS: outline .* planned 3\.5:1' 'FAILED with 1 misses' -- \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_ASPECT=3.5
+	tests/expect_fail.sh '^MISS: no placed database .*no_such\.odb' -- \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_ODB=$(CURDIR)/build/occ_lane/no_such.odb
 
 clean-lane:
 	rm -rf build/occ_lane
@@ -246,12 +244,15 @@ test-top: lane-place
 
 test-scripts: test-top
 	tests/mbist_fault/run.sh
-	! tests/mbist_fault/run.sh --wrong-address
+	tests/expect_fail.sh '^FAIL wrong_address' 'MISMATCH' -- tests/mbist_fault/run.sh --wrong-address
 	tests/xcheck/run.sh
-	! tests/xcheck/run.sh --inject
+	tests/expect_fail.sh '^UNKNOWN reg_ack' '^XCHECK FAIL' -- tests/xcheck/run.sh --inject
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb
-	! tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb --inject
-	! python3 tests/antenna_strict/ratios.py tests/cases/antenna_strict_over.lyrdb 200 220
+	tests/expect_fail.sh '^MISMATCH chain 7 ' '^SCAN SHIFT FAIL: 1 mismatches' -- \
+	  tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb --inject
+	tests/expect_fail.sh '^ +ratio +391\.5 ' ', 1 above 220$$' -- \
+	  python3 tests/antenna_strict/ratios.py tests/cases/antenna_strict_over.lyrdb 200 220
+	tests/expect_fail.sh '^expect_fail: no line matches' -- tests/expect_fail.sh '^never printed' -- false
 	tests/tap_trst/run.sh
 
 # Sign-off of every level from a clean checkout: both levels to GDS with the lane's
@@ -293,4 +294,5 @@ check-targets:
 
 # The check must fail on a limit that the lane does not meet
 check-targets-fails:
-	! TARGETS_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb TARGETS_HOLD_PCT=0.5 openroad -no_init -exit scripts/check_targets.tcl
+	tests/expect_fail.sh '^check_targets: MISS hold-buffer area' -- \
+	  env TARGETS_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb TARGETS_HOLD_PCT=0.5 openroad -no_init -exit scripts/check_targets.tcl
