@@ -110,6 +110,16 @@ scheme = "qualified"
 from = ["u_reg_file.held_thresholds*", "u_reg_core.status_snapshot*"]
 reason = "held thresholds and the status snapshot stay stable until the synchronized request or acknowledge loads them"
 
+# Scan outputs behind an end lockup: where a chain's last top cell is on
+# host_clk, a lockup latch on host_clk stands before scan_out, which the SDC
+# times on core_clk
+[[crossing]]
+scheme = "other"
+from = ["top_chain*_end_lockup"]
+to = ["scan_out"]
+modes = ["func", "capture", "mbist"]
+reason = "scan_out carries scan data alone, strobed by the tester only while it shifts (mode shift, with core_clk and host_clk in phase); in func and mbist nothing reads it, and a capture cycle does not strobe it"
+
 # MBIST status into tck
 [[crossing]]
 scheme = "synchroniser"

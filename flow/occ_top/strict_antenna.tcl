@@ -1,5 +1,5 @@
-# Strict antenna round on the top (FLOW_VARIANT eco2), from the eco variant's
-# 6_final database to this variant's 6_1_fill.odb: a diode beside each SRAM pin
+# Strict antenna round on the top (FLOW_VARIANT eco2), from the final mend's
+# database (ECO_IN) to this variant's 6_1_fill.odb: a diode beside each SRAM pin
 # that flow/occ_top/strict_antenna_pins.txt names, and a reroute of those nets
 # alone. The flow's own antenna check reads the SRAM as an abstract with no
 # gate of its own, so it passes these nets; the stricter copy of the kit's deck
@@ -8,7 +8,7 @@
 # u_cand_store.u_list1). The diode stands just outside the macro's keep-out,
 # under the pin, where the net's lowest metal can reach it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_in.odb 5_eco_in.sdc
+load_design [expr { [info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_eco_in.odb" }] 5_eco_in.sdc
 source $::env(OCC_FLOW)/lib.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(OCC_FLOW)/occ_top/global_route_layers.tcl

@@ -1,0 +1,216 @@
+# Final mend of the top (FLOW_VARIANT eco2), from the eco variant's 6_final
+# database (5_eco_in.odb) to ECO_OUT: the edits that the sign-off run of the
+# eco variant called for, then hold repair and one reroute of what changed.
+#  1. A diode beside each gate that the flow's antenna check still marks.
+#  2. Scan: a synchronizer's first stage may feed only its second stage and the
+#     next scan cell of its own clock. Where its Q feeds a lockup latch (the
+#     chain changes clock after it), and its second stage stands in another
+#     chain before a cell of the same clock, the two stages trade places in the
+#     chains: chain lengths stay, and the second stage ends the run. The order
+#     (flow/occ_top/scan_order.py) keeps first stages inside their runs where a
+#     cell of the clock comes before them, but on run top-22 chain 7's run of
+#     host_clk was u_host_reset.first_stage alone, between two lockups, which
+#     the sign-off's crossings check fails. The two stages stand 21.6 um apart.
+#  3. Clock: delay cells ahead of the tree buffers that
+#     flow/occ_top/clock_mend.txt names, where a branch of the tree arrives
+#     early enough to break the port registers' skew limit.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_eco_in.sdc
+source $::env(OCC_FLOW)/lib.tcl
+source $::env(FASTROUTE_TCL)
+source $::env(OCC_FLOW)/occ_top/global_route_layers.tcl
+set_propagated_clock [all_clocks]
+set block [occ::block]
+remove_fillers
+# Sign-off's extraction for the nets that stay as they are
+occ::read_signoff_parasitics $::env(RESULTS_DIR)/6_0_final_mend_rc {slow 1.12 fast 0.88}
+
+# The gates that the flow's antenna check still marks, read before the edit
+set report $::env(REPORTS_DIR)/6_0_final_mend_antenna.rpt
+set count [check_antennas -report_file $report]
+puts "final_mend: antenna nets before: $count"
+set marked {}
+set file [open $report]
+set net_name ""
+while { [gets $file line] >= 0 } {
+  if { [regexp {^\s*Net:\s+(\S+)} $line -> net_name] } {
+  } elseif { [regexp {^\s*Pin:\s+(\S+)} $line -> pin] } {
+    set current_pin $pin
+  } elseif { [string match *VIOLATED* $line] && $net_name ne "" && [info exists current_pin] } {
+    lappend marked [list $current_pin $net_name]
+    unset current_pin
+  }
+}
+close $file
+
+set before [occ::layout_state]
+global_route -start_incremental
+# nets whose pins this script changes; their wires go, whatever the state compare finds
+set touched {}
+
+# The pins on a net that take it as scan data: an SCD pin or a lockup's D
+proc scan_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if { $pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* $master]) } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A diode beside each marked gate
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set placed 0
+foreach entry $marked {
+  lassign $entry current_pin net_name
+  set slash [string last / $current_pin]
+  set inst [$block findInst [string map {\\ {}} [string range $current_pin 0 [expr { $slash - 1 }]]]]
+  set net [$block findNet [string map {\\ {}} $net_name]]
+  if { $inst eq "NULL" || $net eq "NULL" } {
+    utl::error FLW 43 "final_mend: no instance or net for $current_pin on $net_name"
+  }
+  set iterm [$inst findITerm [string range $current_pin [expr { $slash + 1 }] end]]
+  set name final_mend_antenna_$placed
+  set cell [odb::dbInst_create $block $diode $name]
+  [$cell findITerm A] connect $net
+  lassign [occ::iterm_position $iterm] x y
+  $cell setLocation [occ::dbu $x] [occ::dbu $y]
+  $cell setPlacementStatus PLACED
+  lappend touched $net
+  puts "final_mend: diode $name on [$net getName] at $current_pin"
+  incr placed
+}
+
+set mended 0
+foreach first [$block getInsts] {
+  if { ![string match *first_stage* [$first getName]] || [$first findITerm SCD] eq "NULL" } {
+    continue
+  }
+  set first_q [[$first findITerm Q] getNet]
+  set lockup_d NULL
+  foreach iterm [scan_loads $first_q] {
+    if { [string match sg13g2_dll* [[[$iterm getInst] getMaster] getName]] } {
+      set lockup_d $iterm
+    }
+  }
+  if { $lockup_d eq "NULL" } {
+    continue
+  }
+  # its second stage: the register whose D the first stage's Q drives
+  set second NULL
+  foreach iterm [$first_q getITerms] {
+    if { [[$iterm getMTerm] getName] eq "D" && [$iterm getInst] ne $first \
+         && [string match *second_stage* [[$iterm getInst] getName]] } {
+      set second [$iterm getInst]
+    }
+  }
+  if { $second eq "NULL" } {
+    utl::error FLW 41 "final_mend: [$first getName] ends a run of its clock and has no second stage"
+  }
+  set second_q [[$second findITerm Q] getNet]
+  set successors [scan_loads $second_q]
+  if { [llength $successors] != 1 } {
+    utl::error FLW 42 "final_mend: [$second getName] has [llength $successors] scan successors"
+  }
+  set successor [lindex $successors 0]
+  if { [occ::clock_root [$successor getInst]] ne [occ::clock_root $first] } {
+    utl::error FLW 44 "final_mend: [$second getName] is followed by a cell of another clock"
+  }
+  # The two stages trade places in the chains: the second stage ends the run
+  # that the first stage ended, and the first stage feeds its second stage
+  # and the next cell of its own clock in the other chain
+  set first_scd [$first findITerm SCD]
+  set second_scd [$second findITerm SCD]
+  set first_in [$first_scd getNet]
+  set second_in [$second_scd getNet]
+  $first_scd disconnect
+  $second_scd disconnect
+  $first_scd connect $second_in
+  $second_scd connect $first_in
+  $lockup_d disconnect
+  $lockup_d connect $second_q
+  $successor disconnect
+  $successor connect $first_q
+  lappend touched $first_in $second_in $first_q $second_q
+  puts "final_mend: [$first getName] and [$second getName] trade places in the chains;\
+ [$second getName] now feeds [[$lockup_d getInst] getName], [$first getName] feeds\
+ [[$successor getInst] getName]"
+  incr mended
+}
+puts "final_mend: $mended first stages mended"
+
+# Delay cells ahead of the named clock tree buffers
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set file [open $::env(OCC_FLOW)/occ_top/clock_mend.txt]
+set delays 0
+while { [gets $file line] >= 0 } {
+  set line [string trim $line]
+  if { $line eq "" || [string match #* $line] } {
+    continue
+  }
+  lassign $line name count
+  set buffer [$block findInst $name]
+  if { $buffer eq "NULL" || ![string is integer -strict $count] || $count < 1 } {
+    utl::error FLW 45 "final_mend: no clock buffer $name, or no count ($line)"
+  }
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  lappend touched $net
+  $input disconnect
+  lassign [occ::center $buffer] x y
+  set previous $net
+  for { set k 0 } { $k < $count } { incr k } {
+    set cell [odb::dbInst_create $block $delay clock_mend_${name}_$k]
+    set out [odb::dbNet_create $block clock_mend_${name}_${k}_net]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $previous
+    [$cell findITerm X] connect $out
+    $cell setLocation [occ::dbu [expr { $x - 6.0 * ($k + 1) }]] [occ::dbu $y]
+    $cell setPlacementStatus PLACED
+    set previous $out
+    incr delays
+  }
+  $input connect $previous
+  puts "final_mend: $count delay cells ahead of $name (net [$net getName])"
+}
+close $file
+puts "final_mend: $delays delay cells in the clock trees"
+
+global_connect
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_final_mend_rc.$corner.spef
+}
+repair_timing -hold -hold_margin 0.08
+occ::place_changed $before
+occ::unroute_changed $before
+set destroyed 0
+foreach net [lsort -unique $touched] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "final_mend: wires of $destroyed more touched nets removed"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_final_mend.drc.rpt -verbose 1 -droute_end_iter 20
+puts "final_mend: antenna nets after the reroute: [check_antennas]"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+occ::read_signoff_parasitics $::env(RESULTS_DIR)/6_0_final_mend_rc {slow 1.12 fast 0.88}
+puts "final_mend: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
