@@ -16,8 +16,9 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_top/config.mk WORK_HOME=$(CURDIR)
 LANE_RESULTS = build/occ_lane/results/ihp-sg13g2/occ_lane/base
 TOP_RESULTS = build/occ_top/results/ihp-sg13g2/occ_top/base
 # The top's final ECO (flow/occ_top/final_eco.tcl) writes the variant eco, and the
-# final mend (flow/occ_top/final_mend.tcl, then flow/occ_top/strict_antenna.tcl
-# where flow/occ_top/strict_antenna_pins.txt lists a pin) on it the variant eco2,
+# final mend (flow/occ_top/final_mend.tcl, one more antenna round, then
+# flow/occ_top/strict_antenna.tcl where flow/occ_top/strict_antenna_pins.txt lists
+# a pin) on it the variant eco2,
 # which is signed off
 TOP_ECO = build/occ_top/results/ihp-sg13g2/occ_top/eco
 TOP_FINAL = build/occ_top/results/ihp-sg13g2/occ_top/eco2
@@ -165,14 +166,16 @@ top: top-base
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc || exit 1; \
 	fi
 	[ -e $(TOP_ECO)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco do-6_report do-gds
-	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_mend.tcl flow/occ_top/clock_mend.txt flow/occ_top/strict_antenna.tcl flow/occ_top/strict_antenna_pins.txt $(TOP_ECO)/6_final.odb)
+	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_mend.tcl flow/occ_top/clock_mend.txt flow/occ_top/final_antenna.tcl flow/occ_top/strict_antenna.tcl flow/occ_top/strict_antenna_pins.txt $(TOP_ECO)/6_final.odb)
 	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
 	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_final.* && \
 	  cp $(TOP_ECO)/6_final.odb $(TOP_FINAL)/5_eco_in.odb && \
 	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/5_eco_in.sdc && \
-	  if grep -q '^[^#[:space:]]' flow/occ_top/strict_antenna_pins.txt; then mended=6_0_final_mend.odb; else mended=6_1_fill.odb; fi && \
-	  $(TOP) FLOW_VARIANT=eco2 ECO_IN=5_eco_in.odb ECO_OUT=$$mended run \
+	  if grep -q '^[^#[:space:]]' flow/occ_top/strict_antenna_pins.txt; then mended=6_0_antenna_5.odb; else mended=6_1_fill.odb; fi && \
+	  $(TOP) FLOW_VARIANT=eco2 ECO_IN=5_eco_in.odb ECO_OUT=6_0_final_mend.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_mend.tcl RUN_LOG_NAME_STEM=6_0_final_mend && \
+	  $(TOP) FLOW_VARIANT=eco2 ECO_ROUND=5 ECO_IN=6_0_final_mend.odb ECO_OUT=$$mended run \
+	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_5 && \
 	  if [ $$mended != 6_1_fill.odb ]; then \
 	    $(TOP) FLOW_VARIANT=eco2 ECO_IN=$$mended run \
 	      RUN_SCRIPT=$(CURDIR)/flow/occ_top/strict_antenna.tcl RUN_LOG_NAME_STEM=6_0_strict_antenna; \
