@@ -1,7 +1,8 @@
 # Final mend of the top (FLOW_VARIANT eco2), from the eco variant's 6_final
 # database (5_eco_in.odb) to ECO_OUT: the edits that the sign-off run of the
 # eco variant called for, then hold repair and one reroute of what changed.
-#  1. A diode beside each gate that the flow's antenna check still marks.
+#  1. A diode beside each gate that the flow's antenna check still marks, and
+#     beside each gate far from the input pin that drives it.
 #  2. Scan: a synchronizer's first stage may feed only its second stage and the
 #     next scan cell of its own clock. Where its Q feeds a lockup latch (the
 #     chain changes clock after it), and its second stage stands in another
@@ -86,6 +87,65 @@ foreach entry $marked {
   puts "final_mend: diode $name on [$net getName] at $current_pin"
   incr placed
 }
+
+# Nets from input pins that run far: each reroute can lift their long wires to
+# upper metals, and the fourth antenna round's reroute did so for three of them
+# (load_tag[17], [31] and [38], 1.3 to 1.7 mm from the west edge's pins to their
+# input buffers). Every gate more than 400 um from its input pin gets a diode
+# beside it unless one stands within 20 um, and a buffer there goes to the
+# largest size, whatever the check marks now.
+set buffer16 [[ord::get_db] findMaster sg13g2_buf_16]
+set far_gates 0
+set far_diodes 0
+set far_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set px [occ::um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set py [occ::um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set diode_places {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+      lappend diode_places [occ::iterm_position $iterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { ![$iterm isInputSignal] || $master eq "sg13g2_antennanp" } {
+      continue
+    }
+    lassign [occ::iterm_position $iterm] x y
+    if { abs($x - $px) + abs($y - $py) <= 400.0 } {
+      continue
+    }
+    incr far_gates
+    if { [regexp {^sg13g2_buf_(1|2|4|8)$} $master] } {
+      $inst swapMaster $buffer16
+      incr far_buffers
+    }
+    set near 0
+    foreach place $diode_places {
+      if { abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= 20.0 } {
+        set near 1
+      }
+    }
+    if { !$near } {
+      set cell [odb::dbInst_create $block $diode final_mend_antenna_$placed]
+      [$cell findITerm A] connect $net
+      $cell setLocation [occ::dbu $x] [occ::dbu $y]
+      $cell setPlacementStatus PLACED
+      lappend diode_places [list $x $y]
+      incr placed
+      incr far_diodes
+    }
+    lappend touched $net
+  }
+}
+puts "final_mend: $far_gates gates over 400 um from their input pins: $far_diodes diodes, $far_buffers buffers at the largest size"
 
 set mended 0
 foreach first [$block getInsts] {
