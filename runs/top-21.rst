@@ -143,3 +143,11 @@ it has no sign-off. Its worst path with sign-off's extraction before the ECO (``
 on the route stage's database): ``u_combiner.working_thresholds[10]``, moved about 1.5 mm by the
 order, through a 1.26 ns ``buf_1`` wire to a combiner register, -0.709 ns. Run top-22 keeps those
 registers in place.
+
+The rounds were run again later from the second antenna round's database (36 antenna nets
+left), with the Makefile's own commands at ``NUM_CORES=7``. The first timing round started at
+-0.26 ns, buffered 350 nets for slew and load (316 buffers; legalization moved one cell 703 um),
+and its reroute fell from 33,101 violations to 71 at its cap of 20 iterations, several of them
+standing 20 minutes in one tile; it ended at +0.01 ns setup and +0.02 ns hold with 133 antenna
+nets. The third antenna round (152 pins, 514 diodes in all) was stopped in its reroute at about
+1,200 violations, since run top-22 had by then reached its GDS. Run top-21 has no sign-off.

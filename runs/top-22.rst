@@ -76,7 +76,98 @@ of the nets into the lane's west edge. Cell density there is no higher than in r
 ECO stalled the same way in its first antenna round (65 violations in its 12th iteration, one
 tile for more than 30 minutes).
 
-Its final ECO started on the routed database (``make top``, variant ``eco``); it had not ended
-when this record was written, and the run has no sign-off. Next change that the figures
-call for: move chains 24 to 29's turning point away from ``u_lane2``'s scan pins, or split it,
-so that the west column near the lane's west-edge pins carries fewer scan wires.
+Its final ECO started on the routed database (``make top``, variant ``eco``). The change that
+these figures call for in the order, not yet made: move chains 24 to 29's turning point away
+from ``u_lane2``'s scan pins, or split it, so that the west column near the lane's west-edge
+pins carries fewer scan wires.
+
+The final ECO, to GDS
+---------------------
+
+The session that ran the final ECO ended during its second antenna round. The rounds were run
+again from there with the Makefile's own commands, in the same order and at ``NUM_CORES=7``
+(the first antenna round's database was kept). Slack is with sign-off's extraction, as each
+round reports it after its reroute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - antenna nets before, after
+     - reroute
+     - setup, hold (ns)
+   * - final ECO (``final_eco.tcl``)
+     - \-
+     - 0 violations
+     - +0.022 (its own estimate)
+   * - antenna 1
+     - 276, 77 (205 diodes, 147 buffers at the largest size)
+     - 23,495 violations at first, 0 at the 16th iteration
+     - -0.63, +0.08
+   * - antenna 2
+     - 77, 16
+     - 0 violations, 12 minutes
+     - -0.58, +0.08
+   * - timing 1
+     - \-, 101
+     - 34,119 violations at first, 18 left at the cap of 20 iterations (its 13th
+       iteration stood about 20 minutes in one tile)
+     - -0.23, +0.02
+   * - antenna 3
+     - 101, 15
+     - 0 violations, 29 minutes
+     - -0.20, +0.01
+   * - timing 2
+     - \-, 23
+     - 0 violations, 7 minutes
+     - +0.14, +0.06
+   * - antenna 4
+     - 23, 2
+     - 0 violations, 5 minutes
+     - +0.13, +0.06
+
+The first timing round repaired 357 nets for slew and load with 309 buffers, and its estimate
+after repair was +0.159 ns; after its reroute the worst path read -0.227 ns, from
+``u_combiner.input_error[0][15]``, whose Q drove 0.419 pF (1.075 ns of slew), to
+``u_combiner.min_error[0][26]``. The second timing round's repair closed it. The GDS
+(variant ``eco``) was written after the fourth antenna round.
+
+Sign-off of the eco variant
+---------------------------
+
+``signoff run signoff/occ_top.toml -j 6`` on the eco variant (the branch's configuration at
+e32944a) failed three groups; equivalence, the gate-level bench, slack in every mode and corner,
+routing, LVS and IR drop passed:
+
+- crossings: in func, capture and mbist, the lockup latch on ``host_clk`` that the order puts
+  before a scan output where a chain's last top cell is on ``host_clk``
+  (``top_chain*_end_lockup``) reaches ``scan_out``, which the SDC times on ``core_clk``, with no
+  ``[[crossing]]`` entry (5 chains); and ``u_host_reset.first_stage`` fed
+  ``top_chain7_out_lockup1`` besides its second stage: chain 7's run of ``host_clk`` was that
+  one cell, between two lockups, so the order's rule that a first stage never ends a run could
+  not move it.
+- antenna: two nets over the ratio on Metal4, ``net3347`` at ``_21011_/A`` (208.62) and
+  ``net4126`` at ``spine_buffer_3039/A`` (216.73), the two that the last antenna round left.
+- clocks: port-register skew on ``host_clk`` of 1.86 ns in func and mbist and 2.03 ns in shift
+  and capture at the slow corner (1.32 and 1.43 ns at typical), against 1.2. At the slow corner
+  in func, 61 of ``host_clk``'s 261 sinks arrive at 3.05 ns and the rest at 4.5 to 6.4 ns (mean
+  5.08): the 61 are ``u_reg_file``'s staged, status, held-threshold, data-seen and handshake
+  registers, which the order moved into the east column, and all of them, and no other sink,
+  hang under ``clkbuf_2_3_0_host_clk``.
+
+The final mend
+--------------
+
+``flow/occ_top/final_mend.tcl`` (variant ``eco2``, on the eco variant's ``6_final.odb``) makes the
+three repairs in one session: a diode beside each gate that the flow's antenna check still
+marks (four, on the two nets); the two stages of ``u_host_reset`` trade places in the chains,
+so that the second stage ends chain 7's run and the first stage feeds its second stage and
+``u_reg_file.status[15]`` in chain 6 (lengths unchanged; hops 156.1 and 199.3 um into the two
+stages, 21.3 and 151.2 um out of them); and three ``dlygate4sd3_1`` ahead of
+``clkbuf_2_3_0_host_clk`` (``flow/occ_top/clock_mend.txt``). Hold repair then put in 9 buffers
+(the worst hold, -0.014 ns, was into ``u_reg_file.status[8]``, now clocked later), and 16 nets
+were rerouted. The configuration lists the end lockups' crossing with scheme ``other`` and its
+reason (``scan_out`` carries scan data alone, strobed only while the tester shifts). A first
+version of the script read the flow's antenna check after starting incremental global routing;
+it then found none of the changed nets' wires to remove, and was stopped.
+
