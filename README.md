@@ -115,17 +115,16 @@ Liberty view per corner, one corner a session; written again from run top-23's d
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
 - the top's scan hops (DR-20): up to 2,750 um against 200 um in the signed-off runs top-20 and
-  top-23. The order that meets the rule is on branches `scan-order` (commit f870ced) and
-  `scan-order-22` (commit e32944a): the chains are found as flows through the placed cells,
-  registers move into the narrow places that the flows' minimum cuts name, and the order is taken
-  again on the legal places and before the clock tree (see `runs/top-21.rst`). Run top-21 moved
-  some registers up to 1.5 mm and ended the route stage at -0.71 ns; run top-22 moves only the
-  register port's registers far, has hops up to 191.5 um and chains 1.62% apart after the tree, and
-  ends the route stage at -0.15 ns (top-19: -0.10 ns). Neither has finished its final ECO: their
-  reroutes stall for up to 35 minutes a pass on one or a few tiles; for run top-22 these lie in
-  the west column beside `u_lane2`'s scan pins, where six chains turn (`runs/top-22.rst`; where
-  top-21's stalled was not read). Neither branch is on `main`
-  until its run is signed off, so that `make top` here still rebuilds the signed-off run;
+  top-23, whose placement allows no order within 200 um without moving registers
+  (`flow/occ_top/scan_order.py --order-only` on it finds stretches with too few cells). The order
+  that meets the rule, with registers moved into the narrow places that the chains' flows name,
+  is on branch `scan-merge` (runs top-21 and top-22, `runs/top-21.rst`, `runs/top-22.rst`). Run
+  top-22 reached its GDS; the sign-off of its eco variant failed three groups (crossings, antenna,
+  port-register skew on `host_clk`), which the branch's final mend (variant `eco2`,
+  `flow/occ_top/final_mend.tcl`) answers. On the mended database the chains are 791 to 804 flops
+  (1.62%) with hops up to 199.3 um (`scripts/check_floorplan.tcl`); its whole sign-off had not
+  ended when this was written, and the branch is not on `main` until it is signed off, so that
+  `make top` here still rebuilds the signed-off run;
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
   platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which the
   top's worst path of run top-20 reads -0.138 ns (a combiner path that sign-off reads at
