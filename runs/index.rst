@@ -199,10 +199,10 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
    * - top-21
      - f870ced, branch ``scan-order`` (RTL 011a026)
      - top
-     - new scan order from global placement; routed, final ECO started (not ended)
-     - -0.71 (route stage, sign-off's extraction)
+     - new scan order from global placement; routed; final ECO stopped in its third antenna round
+     - +0.01 (first timing round of the final ECO, sign-off's extraction; route stage -0.71)
      - \-
-     - +0.04 (route stage)
+     - +0.02 (same)
      - 0
      - 0 after the route stage's reroute
      - 27,440 / 498,174 um2
@@ -210,12 +210,13 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
    * - top-22
      - e32944a, branch ``scan-order-22`` (RTL 011a026)
      - top
-     - scan order with short register moves; routed, final ECO started
-     - -0.15 (route stage, sign-off's extraction)
+     - scan order with short register moves; routed, final ECO to GDS (variant ``eco``); its
+       sign-off failed crossings, antenna and ``host_clk`` port skew
+     - +0.13 (after the final ECO, sign-off's extraction; route stage -0.15)
      - \-
-     - +0.07 (route stage)
+     - +0.06 (same)
      - 0
-     - 11 after the route stage's capped reroute
+     - 0 after the final ECO's last reroute (11 after the route stage's)
      - \-
      - `top-22 <top-22.rst>`__ (hops up to 191.5 um, chains 1.62% apart after the tree)
    * - top-23
