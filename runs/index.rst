@@ -230,3 +230,15 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0 (sign-off)
      - 26,918 / 483,539 um2
      - `top-23 <top-23.rst>`__ (SIGNOFF PASS, 31 checks; stricter antenna deck: none above 220)
+   * - top-24
+     - ca69759, branch ``scan-merge`` (RTL 011a026)
+     - top
+     - top-22's eco variant after the final mend (variant ``eco2``); GDS, sign-off
+     - +0.134 (sign-off)
+     - 0
+     - +0.024 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 28,732 / 518,200 um2
+     - `top-24 <top-24.rst>`__ (SIGNOFF PASS, 30 checks; chains 791 to 804, hops up to 199.3 um;
+       stricter antenna deck: none above 220)

@@ -11,7 +11,7 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
-![occ_top, routed with the four lanes as abstracts (run top-20, signed off as run top-23 with two diodes added)](runs/img/occ_top_final.png)
+![occ_top, routed with the four lanes as abstracts (run top-24: run top-22 after the final mend, signed off)](runs/img/occ_top_top24_final.png)
 
 Sign-off stands as follows. `occ_lane` gave SIGNOFF PASS on the database of run lane-5 (flow of
 commit c08e130; record in `runs/lane-5.rst`, excerpt in `runs/excerpts/occ_lane_signoff.txt`),
@@ -19,14 +19,17 @@ again on a rebuild of the same flow (run lane-6), and again on that database wit
 at its freeze (run lane-7). `occ_top` went through its whole sign-off on run top-20, the routed
 database of run top-19 after the final ECO (`flow/occ_top/final_eco.tcl`, `final_antenna.tcl`,
 `final_timing.tcl`), and gave SIGNOFF PASS with 30 checks passed (flow of commit 566f158, RTL
-of commit 011a026; record in `runs/top-20.rst`, figures in `runs/signoff.csv`). The database
-signed off now is run top-23: run top-20's after one more scripted stage
-(`flow/occ_top/strict_antenna.tcl`, variant `eco2`, commit 4928e4b) that puts a diode under two
-SRAM address pins whose gates inside the SRAM the stricter antenna deck read at a ratio of 245.3.
-It gave SIGNOFF PASS with 31 checks passed; setup is met by 0.092 ns and hold by 0.072 ns
-(record in `runs/top-23.rst`, excerpt in `runs/excerpts/occ_top_23_signoff.txt`). The project's
-own checks that the sign-off command does not make pass on it, flat timing across the hierarchy
-and the stricter antenna deck included, except the top's scan hops (see [Status](#status)).
+of commit 011a026; record in `runs/top-20.rst`, figures in `runs/signoff.csv`). Run top-23, run top-20's
+database after a strict antenna round (`flow/occ_top/strict_antenna.tcl`, commit 4928e4b), gave
+SIGNOFF PASS with 31 checks passed (`runs/top-23.rst`), but its scan chains hop up to 2,750 um.
+The database signed off now is run top-24 (`runs/top-24.rst`): the scan order that moves
+registers into the narrow places the chains pass (run top-22, `runs/top-22.rst`), routed and
+through the final ECO, then the final mend (`flow/occ_top/final_mend.tcl`, variant `eco2`, flow
+of commit ca69759), which answers the three groups that the eco variant's sign-off failed. It
+gave SIGNOFF PASS with 30 checks passed; setup is met by 0.134 ns and hold by 0.024 ns
+(excerpt in `runs/excerpts/occ_top_24_signoff.txt`, figures recorded in `runs/signoff.csv`). Its
+chains are 791 to 804 flops (1.62% apart) with hops up to 199.3 um, and the project's own checks
+that the sign-off command does not make pass on it (see [Status](#status)).
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -45,20 +48,20 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.092 ns setup, +0.072 ns hold at sign-off (whole run; top-20: +0.093, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.050 ns, hold +0.139 ns slow and +0.061 ns fast; on the kit's later Liberty revision 0.1.4, run top-20 read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-20, 566f158; top-23, 4928e4b |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-23: all 8 mode and corner runs pass, setup +0.050 ns, hold +0.139 ns slow and +0.061 ns fast; not yet run on run top-24 at this commit; on the kit's later Liberty revision 0.1.4, run top-20 read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-23, 4928e4b; top-24, ca69759 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
-| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-20 and top-23 sign-off |
+| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,246 synthesized; 26,918 as placed at the end (lanes and SRAMs as instances) | top-23 |
+| cells, top | about 10,000 planned | 17,246 synthesized; 28,732 as placed at the end (lanes and SRAMs as instances) | top-24 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
-| channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19 |
-| global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12) | top-18, top-19 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top (signed off): 792 to 806 flops (1.74%), hops up to 2,750 um (open, DR-20); new top order, not signed off: run top-21 789 to 805 flops (1.99%), longest hop 186.5 um on the routed database; run top-22 791 to 804 flops (1.62%), longest hop 191.5 um after the clock tree, routed; shift simulation passes through all 32 chains on the final netlists of both levels (906 cycles) | lane-5; top-23; top-21, f870ced (branch `scan-order`); top-22, e32944a (branch `scan-order-22`) |
-| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.66% on VSS, 0.60% on VDD (7.9 mV), fed at the six TopMetal2 taps per rail; passes again at top-23's sign-off | lane-5; top-20 and top-23 sign-off |
-| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 4.42% (1,309 cells) | lane-5, top-23, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (5,128 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 14 gates between 200 and 220 and none above 220 (top-20: 2 at 245.3) | lane-5; top-23 |
+| channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19; top-24 (`scripts/check_floorplan.tcl` on its final database) |
+| global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12); top-22: 0, 4.44 m of wire | top-18, top-19, top-22 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top: 791 to 804 flops (1.62%), longest hop 199.3 um on the final database (`scripts/check_floorplan.tcl`; the signed-off runs top-20 and top-23 hopped up to 2,750 um); shift simulation passes through all 32 chains on the final netlists of both levels (top: 904 cycles) | lane-5; top-24, ca69759 |
+| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.71% on VSS, 0.62% on VDD (8.5 and 7.4 mV), fed at the six TopMetal2 taps per rail | lane-5; top-24 sign-off |
+| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 6.14% (1,947 cells) | lane-5, top-24, `scripts/check_targets.tcl` |
+| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (3145 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 6 gates between 200 and 220 and none above 220 | lane-5; top-24 |
 | mutants, coverage | bars of the sign-off command | pass at both levels (lane 27/30 and 17/20, top 27/30 and 19/20); top lines 99.7%, branches 98.8% | b511d83, 011a026 |
 
 ## Building and testing
@@ -70,7 +73,7 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
     make test          # the landing checks that CI runs (.ci/run)
     make lane          # occ_lane to GDS, under build/occ_lane
     make lane-abstract # its LEF and one Liberty view per corner
-    make top           # occ_top to GDS, with the lane's views, then its final ECO (variant eco) and strict antenna round (eco2)
+    make top           # occ_top to GDS, with the lane's views, then its final ECO (variant eco) and final mend (eco2)
     make top-views     # its LEF and one Liberty view per corner
     make test-description  # chain and MBIST description of each level, after the scan shift runs
     make early         # signoff --early on each level
@@ -107,24 +110,16 @@ verdict, where it must fail.
 Closed: full-size RTL of both levels, frozen at commit 011a026; the testbench's twelve runs on RTL
 and on the synthesized and final netlists of both levels; coverage and mutants at both levels;
 `occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-7); `occ_top` signed off (SIGNOFF PASS,
-run top-20, and run top-23 on its database with two diodes added, which `make top` now builds);
-flat timing across the hierarchy and the stricter antenna deck pass on run top-23; the top's hand-off views (`make top-views`: LEF and a
-Liberty view per corner, one corner a session; written again from run top-23's database) and the test description of both levels
-(`doc/test_description.rst`, `doc/test_description_top.rst`, from `make test-description`).
+run top-24, which `make top` builds: the scan order within 200 um and 2%, the final ECO and the
+final mend; earlier runs top-20 and top-23 with the old order); on run top-24 the scan shift
+simulation, the four-state check, the floorplan and scan check, the targets check and the
+stricter antenna deck pass (flat timing across the hierarchy passed on run top-23 and had not yet been run on run top-24 at this commit); the top's hand-off views (`make top-views`: LEF and a
+Liberty view per corner, one corner a session) written from run top-24's database, and the test
+description of both levels (`doc/test_description.rst`, `doc/test_description_top.rst`, from
+`make test-description`; the top's from run top-24's netlist).
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
-- the top's scan hops (DR-20): up to 2,750 um against 200 um in the signed-off runs top-20 and
-  top-23, whose placement allows no order within 200 um without moving registers
-  (`flow/occ_top/scan_order.py --order-only` on it finds stretches with too few cells). The order
-  that meets the rule, with registers moved into the narrow places that the chains' flows name,
-  is on branch `scan-merge` (runs top-21 and top-22, `runs/top-21.rst`, `runs/top-22.rst`). Run
-  top-22 reached its GDS; the sign-off of its eco variant failed three groups (crossings, antenna,
-  port-register skew on `host_clk`), which the branch's final mend (variant `eco2`,
-  `flow/occ_top/final_mend.tcl`) answers. On the mended database the chains are 791 to 804 flops
-  (1.62%) with hops up to 199.3 um (`scripts/check_floorplan.tcl`); its whole sign-off had not
-  ended when this was written, and the branch is not on `main` until it is signed off, so that
-  `make top` here still rebuilds the signed-off run;
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
   platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which the
   top's worst path of run top-20 reads -0.138 ns (a combiner path that sign-off reads at
