@@ -73,3 +73,9 @@ The stricter antenna deck (``tests/antenna_strict/run.sh`` on the eco2 GDS) mark
 200 and 220 and none above 220 (``runs/excerpts/occ_top_24_antenna_strict.txt``); on the eco
 variant's GDS it had marked 3 above 220 (254.8, at ``spine_buffer_3040/A`` on ``net4126``, one of
 the nets that the final mend gives a diode).
+
+Flat timing across the hierarchy (``tests/flat_timing/run.sh``, each level with its own
+sign-off extraction) passes in all 8 mode and corner runs: setup +0.055 ns at the slow corner in
+func and mbist, hold +0.071 ns slow and +0.024 ns fast (shift and capture), none unannotated
+(``runs/excerpts/occ_top_24_flat_timing.txt``). Its run on halved periods (``--inject``), which
+must fail, was not repeated on this run (it failed 8 of 8 on run top-23).

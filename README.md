@@ -48,7 +48,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-23: all 8 mode and corner runs pass, setup +0.050 ns, hold +0.139 ns slow and +0.061 ns fast; not yet run on run top-24 at this commit; on the kit's later Liberty revision 0.1.4, run top-20 read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-23, 4928e4b; top-24, ca69759 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-20 read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-23, 4928e4b; top-24, ca69759 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 sign-off |
@@ -113,7 +113,7 @@ and on the synthesized and final netlists of both levels; coverage and mutants a
 run top-24, which `make top` builds: the scan order within 200 um and 2%, the final ECO and the
 final mend; earlier runs top-20 and top-23 with the old order); on run top-24 the scan shift
 simulation, the four-state check, the floorplan and scan check, the targets check and the
-stricter antenna deck pass (flat timing across the hierarchy passed on run top-23 and had not yet been run on run top-24 at this commit); the top's hand-off views (`make top-views`: LEF and a
+stricter antenna deck pass, and so does flat timing across the hierarchy in all 8 mode and corner runs; the top's hand-off views (`make top-views`: LEF and a
 Liberty view per corner, one corner a session) written from run top-24's database, and the test
 description of both levels (`doc/test_description.rst`, `doc/test_description_top.rst`, from
 `make test-description`; the top's from run top-24's netlist).
