@@ -5,13 +5,22 @@ FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 export OCC_ROOT = $(CURDIR)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
-LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_lane/config.mk WORK_HOME=$(CURDIR)/build/occ_lane
+# The flow's results repeat exactly only at the thread count that made them, so each
+# level's flow is pinned to it: the lane (run lane-6) at 8, the top from synthesis
+# through its final ECO (runs top-22 and top-24) at 7, and the top's final mend (eco2)
+# at 8. NUM_CORES sets the threads of everything else (sign-off, the own scripts).
+LANE_CORES ?= 8
+TOP_CORES ?= 7
+MEND_CORES ?= 8
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(1)
+LANE = $(call ORFS_AT,$(LANE_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/occ_lane/config.mk WORK_HOME=$(CURDIR)/build/occ_lane
 # The stock antenna rounds after detailed routing are off for the top:
 # they left shorts beside their diodes in the staging fences that the
 # router then worked on for 15 minutes an iteration
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/occ_top/config.mk WORK_HOME=$(CURDIR)/build/occ_top \
+TOP_AT = $(call ORFS_AT,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/occ_top/config.mk WORK_HOME=$(CURDIR)/build/occ_top \
   SKIP_ANTENNA_REPAIR_POST_DRT=1
+TOP = $(call TOP_AT,$(TOP_CORES))
+TOP_MEND = $(call TOP_AT,$(MEND_CORES))
 
 LANE_RESULTS = build/occ_lane/results/ihp-sg13g2/occ_lane/base
 TOP_RESULTS = build/occ_top/results/ihp-sg13g2/occ_top/base
@@ -172,25 +181,25 @@ top: top-base
 	  cp $(TOP_ECO)/6_final.odb $(TOP_FINAL)/5_eco_in.odb && \
 	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/5_eco_in.sdc && \
 	  if grep -q '^[^#[:space:]]' flow/occ_top/strict_antenna_pins.txt; then mended=6_0_antenna_5.odb; else mended=6_1_fill.odb; fi && \
-	  $(TOP) FLOW_VARIANT=eco2 ECO_IN=5_eco_in.odb ECO_OUT=6_0_final_mend.odb run \
+	  $(TOP_MEND) FLOW_VARIANT=eco2 ECO_IN=5_eco_in.odb ECO_OUT=6_0_final_mend.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_mend.tcl RUN_LOG_NAME_STEM=6_0_final_mend && \
-	  $(TOP) FLOW_VARIANT=eco2 ECO_ROUND=5 ECO_IN=6_0_final_mend.odb ECO_OUT=$$mended run \
+	  $(TOP_MEND) FLOW_VARIANT=eco2 ECO_ROUND=5 ECO_IN=6_0_final_mend.odb ECO_OUT=$$mended run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_5 && \
 	  if [ $$mended != 6_1_fill.odb ]; then \
-	    $(TOP) FLOW_VARIANT=eco2 ECO_IN=$$mended run \
+	    $(TOP_MEND) FLOW_VARIANT=eco2 ECO_IN=$$mended run \
 	      RUN_SCRIPT=$(CURDIR)/flow/occ_top/strict_antenna.tcl RUN_LOG_NAME_STEM=6_0_strict_antenna; \
 	  fi && \
 	  rm -f $(TOP_FINAL)/5_eco_in.odb && \
 	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc && \
 	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/6_final.sdc || exit 1; \
 	fi
-	[ -e $(TOP_FINAL)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco2 do-6_report do-gds
+	[ -e $(TOP_FINAL)/6_final.gds ] || $(TOP_MEND) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # The top's hand-off views, each corner in a session of its own
 .PHONY: top-views
 top-views:
 	for corner in $(CORNERS_OF_VIEWS); do \
-	  $(TOP) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/occ_top/views.tcl CORNERS=$$corner \
+	  $(TOP_MEND) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/occ_top/views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -269,6 +278,7 @@ test-scripts: test-top
 # Sign-off of every level from a clean checkout: both levels to GDS with the lane's
 # views, the sign-off command on each level, and the project's own scripts on the
 # final databases and netlists. Every step runs; the target fails at the end if any did.
+# The lane's sign-off runs beside the top's flow, which needs only the lane's views.
 .PHONY: signoff check-targets check-targets-fails
 FAILED = build/signoff.failed
 
@@ -276,8 +286,10 @@ signoff:
 	mkdir -p build
 	rm -f $(FAILED)
 	$(MAKE) lane lane-abstract || echo "lane flow" >> $(FAILED)
-	signoff run signoff/occ_lane.toml -j $(NUM_CORES) || echo "occ_lane sign-off" >> $(FAILED)
-	$(MAKE) top top-views || echo "top flow" >> $(FAILED)
+	{ signoff run signoff/occ_lane.toml -j $(NUM_CORES) > build/signoff_occ_lane.log 2>&1 || \
+	    echo "occ_lane sign-off" >> $(FAILED); } & \
+	$(MAKE) top top-views || echo "top flow" >> $(FAILED); \
+	wait; cat build/signoff_occ_lane.log
 	signoff run signoff/occ_top.toml -j $(NUM_CORES) || echo "occ_top sign-off" >> $(FAILED)
 	$(MAKE) check-floorplan check-targets || echo "floorplan or targets" >> $(FAILED)
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/6_final.odb || echo "lane scan shift" >> $(FAILED)
