@@ -77,5 +77,13 @@ the nets that the final mend gives a diode).
 Flat timing across the hierarchy (``tests/flat_timing/run.sh``, each level with its own
 sign-off extraction) passes in all 8 mode and corner runs: setup +0.055 ns at the slow corner in
 func and mbist, hold +0.071 ns slow and +0.024 ns fast (shift and capture), none unannotated
-(``runs/excerpts/occ_top_24_flat_timing.txt``). Its run on halved periods (``--inject``), which
-must fail, was not repeated on this run (it failed 8 of 8 on run top-23).
+(``runs/excerpts/occ_top_24_flat_timing.txt``). Its run on halved periods (``--inject``, commit
+cacb6e3), which must fail, fails 8 of 8 on slack (setup -4.292 ns in func at slow) and exits 0 as
+it must.
+
+The same flat timing on the kit's own cell Liberty, revision 0.1.4 (``FLAT_CELL_LIB`` set to the
+kit's ``sg13g2_stdcell/lib``), fails 6 of 8 runs. Setup reads -0.126 ns at slow in func and mbist,
+on ``u_combiner.input_error[0][31]`` to ``u_combiner.min_lane[0][0]``, and hold -0.026 ns at fast
+and -0.006 ns at slow in shift and capture, on ``u_reg_core.resend_request`` (``core_clk``) into
+``u_reg_file.u_resend_sync.first_stage`` (``host_clk``). Excerpt in
+``runs/excerpts/occ_top_24_flat_timing_lib014.txt``; the item stays open in ``signoff/pending``.

@@ -19,8 +19,13 @@ proc need { path } {
 # Each is the copy that the flow and the sign-off command read: the ORFS
 # platform's where it has one (the cells, revision 0.1.3, and the 512x64
 # SRAM), else the kit's. The kit's own cell Liberty is a later revision
-# (0.1.4) that neither reads.
+# (0.1.4) that neither reads: FLAT_CELL_LIB names another folder of cell
+# Liberty (such as the kit's) for a comparison run.
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib $platform_lib
+if { [info exists ::env(FLAT_CELL_LIB)] && $::env(FLAT_CELL_LIB) ne "" } {
+  set cell_lib $::env(FLAT_CELL_LIB)
+}
 proc library { platform_lib kit_lib name } {
   if { [file exists $platform_lib/$name] } {
     return $platform_lib/$name
@@ -28,7 +33,8 @@ proc library { platform_lib kit_lib name } {
   return [need $kit_lib/$name]
 }
 set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C typ_1p20V_25C typ_1p20V_25C} $corner]
-read_liberty [need $platform_lib/sg13g2_stdcell_$corner.lib]
+read_liberty [need $cell_lib/sg13g2_stdcell_$corner.lib]
+puts "FLAT cell library [file normalize $cell_lib/sg13g2_stdcell_$corner.lib]"
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   read_liberty [library $platform_lib $kit/sg13g2_sram/lib ${sram}_$sram_corner.lib]
 }

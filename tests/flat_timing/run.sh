@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 top_out=${FLAT_TOP_OUT:-$root/build/signoff/occ_top}
 lane_out=${FLAT_LANE_OUT:-$root/build/signoff/occ_lane}
-build=$root/build/flat_timing
+build=${FLAT_BUILD:-$root/build/flat_timing}
 mkdir -p "$build"
 
 scale=

@@ -48,7 +48,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-20 read -0.138 ns setup (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-23, 4928e4b; top-24, ca69759 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-23, 4928e4b; top-24, ca69759 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 sign-off |
@@ -121,9 +121,11 @@ description of both levels (`doc/test_description.rst`, `doc/test_description_to
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
-  platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which the
-  top's worst path of run top-20 reads -0.138 ns (a combiner path that sign-off reads at
-  +0.093 ns) and the core reset into `u_lane0` -0.013 ns of recovery. Neither the flow nor the
-  sign-off command has been run on the later revision;
+  platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which flat
+  timing of run top-24 (`FLAT_CELL_LIB`, commit cacb6e3's script) reads -0.126 ns setup at slow in
+  func and mbist (`u_combiner.input_error` to `min_lane`) and -0.026 ns hold at fast in shift and
+  capture (`u_reg_core.resend_request` into the first stage of `u_reg_file.u_resend_sync`),
+  against +0.055 ns and +0.024 ns on 0.1.3. Neither the flow nor the sign-off command has been run
+  on the later revision;
 - `make signoff` (every level from a clean checkout) has not been run end to end; each of its
   steps has run on its own on these databases.
