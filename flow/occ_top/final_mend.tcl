@@ -252,7 +252,7 @@ repair_timing -hold -hold_margin 0.08
 occ::place_changed $before
 occ::unroute_changed $before
 set destroyed 0
-foreach net [lsort -unique $touched] {
+foreach net [lsort -unique -command occ::compare_names $touched] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr destroyed

@@ -24,7 +24,7 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
       lappend staging {*}[occ::registers_on $iterm]
     }
   }
-  set staging [lsort -unique $staging]
+  set staging [lsort -unique -command occ::compare_names $staging]
   occ::fence staging$lane [list $staging_west $bottom [expr { $lane_west - $halo }] $top] \
     [concat $staging [occ::exclusive_cone $staging]]
 }

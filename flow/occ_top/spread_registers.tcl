@@ -18,7 +18,7 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
       lappend errors {*}[occ::registers_on $iterm]
     }
   }
-  set errors [lsort -unique $errors]
+  set errors [lsort -unique -command occ::compare_names $errors]
   occ::spread_line $errors [list [expr { $lane_east + 24.0 }] [occ::um [$box yMin]]] \
     [list [expr { $lane_east + 24.0 }] [occ::um [$box yMax]]]
   puts "spread: u_lane$lane, [llength $errors] error registers"
