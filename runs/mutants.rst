@@ -2,42 +2,192 @@
 Mutant survivors
 ================
 
-The sign-off command's mutants check passes at both levels (commits b511d83 and 011a026: lane 27 of 30 and
-17 of 20 in control logic, top 27 of 30 and 19 of 20). The testbench gained SRAM fault models,
-an exact MBIST run-length window, a core reset after MBIST done, a 509-entry list and a half-written
-field-start beat to catch the earlier survivors. These survivors remain, each with the reason
-that no test at the ports can see it:
+The sign-off command's mutants check passed at both levels with eleven survivors: six in the lane
+(27 of 30 drawn over all modules, 17 of 20 in control logic) and five in the top (26 of 30 and
+19 of 20, with two control mutants proved equivalent). Most of them only left a clock gate open or
+made MBIST run on, which no port shows. The testbench now checks the SRAMs' pins against rules of
+the specification, and a run with errors placed exactly at the thresholds was added. Eight of the
+survivors are caught, and three remain.
+
+Checks at the SRAM pins
+=======================
+
+The macro models in ``tb/models`` check the rules below while the testbench enables them through
+the package in ``tb/occ_sram_check.svh``. The testbench turns them on at power-up and off while
+``test_mode`` holds every clock gate open, counts the core resets for the list check, and adds the
+models' errors to its own verdict. The checks use only the macros' own pins and nothing inside the
+design, so they can also run on netlists.
 
 .. list-table::
    :header-rows: 1
 
-   * - place
-     - change
-     - why it is not seen
-   * - occ_lane_sequencer.sv:155
-     - ``drain_q != 0`` or ``stream_q`` stuck at 1 in the clock request
-     - the read clock stays on while ``err_valid`` stays low: power only
-   * - occ_lane_sequencer.sv:150
-     - a constant bit of ``drain_q - 1`` inverted
-     - the drain count never ends, so the clock stays on: power only
-   * - occ_cand_store.sv:262
-     - the MBIST clock enable stuck at 1 in a list SRAM's clock request
-     - the list clocks stay on: power only
-   * - occ_lane_field.sv:167
-     - ``top_q`` never reset
-     - it is cleared whenever the pixel valid is low, which holds through every block's priming
-   * - occ_lane_sequencer.sv:158
-     - ``!mem_hold`` stuck at 1 in the read buffer select
-     - one extra line-register write in the first cycle of MBIST, rewritten before any pixel uses it
-   * - occ_mbist.sv:193
-     - ``address_last`` stuck at 0 in ``running``
-     - after done the controller keeps reading word 511; done and the log do not change
-   * - occ_load_input.sv:49
-     - ``buffer_written`` never reset
+   * - check
+     - limit
+     - from the specification
+   * - a port's clock runs without an access, outside MBIST
+     - at most 12 edges in a row
+     - "Clocks, resets and modes": each lane gates its read and scoring clock between blocks and
+       its write clock while no write is pending. "Latency": the read clock stays open for a drain
+       count after the last read, and a read reaches its label within 12 cycles.
+   * - MBIST operations on one macro in an unbroken run
+     - at most 5,120
+     - "SRAMs and MBIST": one operation per cycle, 10 per word, 5,120 cycles at 512 words
+   * - spacing of two functional reads of a list SRAM, with no core reset or MBIST between
+     - at least BLOCK_PERIOD (539 cycles)
+     - "Data flow": the block's tile is read from the list in use at its start, and starts are at
+       least BLOCK_PERIOD apart
+
+The ``thresholds`` run now ends with a field of 16 blocks whose errors equal the thresholds
+(360, 450 and 270). In each block one lane alone is valid, and each of its fields is the previous
+field plus a constant, so every pixel has the same three errors. Half of the blocks are visible
+with pairs 0 and 1 at their thresholds, the other half uncovered with pairs 1 and 2 at theirs, so
+an error at its threshold that rises by one flips the label. A fault that lowers an error where the
+fields rise raises it where they fall, and each lane gets both kinds in both directions.
+
+Results
+=======
+
+Both levels were run with ``--only lock,design,bench,coverage,mutants -j 4``. Every check passed
+(SIGNOFF PARTIAL, since the other checks were left out), and the twelve bench runs take 2.3 s
+together at the lane and 1.9 s at the top. The figures before are from the last recorded mutants
+check, on the same RTL and draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules, before
+     - all modules, now
+     - control, before
+     - control, now
+   * - ``occ_lane``
+     - 27 of 30
+     - 28 of 30
+     - 17 of 20
+     - 20 of 20
+   * - ``occ_top``
+     - 26 of 30
+     - 29 of 30
+     - 19 of 20
+     - 20 of 20 (2 equivalent)
+
+Coverage is unchanged: the lane at 100% of lines and branches, the top at 99.7% of lines
+(922 of 925) and 98.8% of branches (401 of 406).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and number
+     - place and change
+     - caught by
+   * - lane 105
+     - occ_lane_sequencer.sv:155, ``drain_q != 3'd0`` stuck at 1 in the clock request
+     - idle read clock, ``registers``
+   * - top 7
+     - occ_lane_sequencer.sv:155, ``stream_q`` stuck at 1 in u_lane1's clock request
+     - idle read clock, ``registers``
+   * - lane 16
+     - occ_lane_sequencer.sv:150, bit 0 of the constant in ``drain_q - 3'd1`` inverted
+     - idle read clock, ``registers``
+   * - top 99
+     - occ_cand_store.sv:262, the MBIST clock enable stuck at 1 in a list SRAM's clock request
+     - idle list clock, ``registers``
+   * - lane 104
+     - occ_mbist.sv:109, the clock-raise term inverted
+     - idle write clock after MBIST exit, ``tap_reset``
+   * - lane 103
+     - occ_mbist.sv:193, ``address_last`` stuck at 0 in the logic of ``running``
+     - MBIST run length, ``tap_reset``
+   * - top 17
+     - occ_sram_list.sv:17, list 1's read enable stuck at 1
+     - list read spacing, ``lists``
+   * - top 0
+     - occ_lane_field.sv:231, u_lane3 field 3 ``window_q[52]`` stuck at 1
+     - labels of the boundary blocks, ``thresholds``
+
+Under lane 104 the SRAM clocks open together with BIST_EN, and on exit ``clock_enable`` is set
+again in the step that lowers ``mem_hold``, after which the controller's own clock stops. The lane's
+SRAM clocks then run for good with BIST_EN low. Under lane 103 the controller keeps reading word 511
+after done, until start falls. Some lines from the mutants check's runs (the models stamp their
+lines in ps, the testbench in core cycles):
+
+.. code-block:: text
+
+   lane 105  [448000] ERROR: occ_tb.dut.u_lane0.u_buffer0.u_macro: port B clock runs 13 cycles without an access outside MBIST
+   lane 104  [26028000] ERROR: occ_tb.dut.u_lane0.u_buffer0.u_macro: port A clock runs 13 cycles without an access outside MBIST
+   lane 103  [87580000] ERROR: occ_tb.dut.u_lane0.u_buffer0.u_macro: MBIST makes more than 5120 operations in one run
+   top 99    [448000] ERROR: occ_tb.dut.u_cand_store.u_list1.u_macro: clock runs 13 cycles without an access outside MBIST
+   top 17    [10247000] ERROR: occ_tb.dut.u_cand_store.u_list1.u_macro: read 8.7 ns after the previous read, less than a block period
+   top 0     [12245] ERROR: block 19 pixel 1 (x 1, y 0): label c000, expected 89df
+
+Each check was also seen to fail on a copy of the RTL outside the repository with one survivor's
+change made by hand (in a renamed copy of the module where the mutant is in one instance), built
+with Verilator as the bench check builds it, with the RTL assertions taken out as the mutants check
+does. With the earlier testbench all twelve runs passed on each of these copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - runs that fail
+     - first line
+   * - lane 105
+     - all 12
+     - ``[448000] ERROR: occ_tb.dut.u_lane0.u_buffer0.u_macro: port B clock runs 13 cycles without an access outside MBIST``
+   * - top 7
+     - all 12
+     - ``[448000] ERROR: occ_tb.dut.u_lane1.u_buffer0.u_macro: port B clock runs 13 cycles ...``
+   * - lane 16
+     - all 12
+     - ``[52400000] ERROR: occ_tb.dut.u_lane0.u_buffer0.u_macro: port B clock runs 13 cycles ...``
+   * - top 99
+     - all 12
+     - ``[448000] ERROR: occ_tb.dut.u_cand_store.u_list0.u_macro: clock runs 13 cycles without an access outside MBIST``
+   * - lane 104
+     - ``mbist``, ``tap_reset``
+     - ``[223431000] ERROR: occ_tb.dut.u_lane0.u_buffer0.u_macro: port A clock runs 13 cycles ...``
+   * - lane 103
+     - ``mbist``, ``tap_reset``
+     - ``[78085000] ERROR: occ_tb.dut.u_lane0.u_buffer0.u_macro: MBIST makes more than 5120 operations in one run``
+   * - top 17
+     - ``thresholds``, ``lists``, ``core_reset``
+     - ``[5787000] ERROR: occ_tb.dut.u_cand_store.u_list1.u_macro: read 8.7 ns after the previous read, less than a block period``
+   * - top 0
+     - ``thresholds``
+     - ``[12245] ERROR: block 19 pixel 1 (x 1, y 0): label c000, expected 89df``
+
+On the unchanged RTL all twelve runs pass, also with random initial values
+(``+verilator+rand+reset+2``, seeds 1 to 3).
+
+What remains
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and number
+     - place and change
+     - why no test sees it
+   * - lane 3
+     - occ_lane_sequencer.sv:158, ``!mem_hold`` stuck at 1 in the read buffer select
+     - one extra line-register write in the first cycle of MBIST, which the priming of the next
+       block overwrites before any pixel uses it
+   * - lane 8
+     - occ_lane_field.sv:167, ``top_q`` never reset
+     - it is set whenever the pixel valid is low, which holds through every block's priming
+   * - top 4
+     - occ_load_input.sv:49, ``buffer_written`` never reset
      - each buffer's mask is cleared whenever a beat loads into it, before it is routed again
-   * - occ_sram_list.sv:17
-     - list 1's read enable stuck at 1
-     - extra reads only while that list is being written, when it is never the list in use
-   * - occ_mbist.sv:109
-     - the clock-raise term inverted
-     - the SRAM clocks open about four cycles earlier, together with BIST_EN; no port shows it
+
+All three are resets or enables that the design repeats in its normal operation, so neither the
+ports nor the SRAM pins show them.
+
+Gate-level runs
+===============
+
+The sign-off command's gatesim check was run with this testbench on the lane's final netlist
+(run lane-8, the lane of the make signoff run in ``runs/make-signoff.rst``, which is the same
+flow as run lane-6): ``signoff run signoff/occ_lane.toml --only gatesim -j 4`` passed, 24 of 24
+items in 188 s, so the SRAM checks stay quiet on the lane's final netlist. The top's gatesim has
+not been run with this testbench: no final netlist of the top stood on the machine when it was
+added (the make signoff run had not reached it).

@@ -1,4 +1,5 @@
 // Self-checking testbench of occ_top
+`include "occ_sram_check.svh"
 module occ_tb;
 
   // Geometry and schedule
@@ -75,6 +76,11 @@ module occ_tb;
   // which every synchronised reset is high, and the output checks begin once that reset has acted.
   bit powered_up = 1'b0;
 
+  // Core resets, which restart the list SRAM models' read spacing. Their checks are on from power-up
+  // and off while test_mode holds the clock gates open.
+  always @(negedge core_rst_n)
+    occ_sram_check::core_resets++;
+
   initial begin
     #1;
     core_rst_n = 1'b0;
@@ -124,6 +130,7 @@ module occ_tb;
       core_period = 8.695;
     core_high = $itor($rtoi(core_period * 500.0)) / 1000.0;
     core_low = core_period - core_high;
+    occ_sram_check::block_period_ns = BLOCK_PERIOD * core_period;
     forever begin
       #(core_low) core_clk = 1'b1;
       #(core_high) core_clk = 1'b0;
@@ -281,6 +288,39 @@ module occ_tb;
           end
       end
     end
+    compute_errors(slot);
+  endfunction
+
+  // Content on which one lane's three errors are the same at every pixel: each of its fields is the
+  // previous one plus a constant, so pair p's error is 9 times that constant. Kind 0 puts pairs 0 and 1 at
+  // their thresholds (step[p] times 9) and pair 2 one step over, so its pixels are visible. Kind 1 puts
+  // pair 0 one step over and pairs 1 and 2 at their thresholds, so they are uncovered. Sign chooses
+  // whether each field lies above or below the one before.
+  function automatic void make_boundary_content(int slot, int lane, int kind, int sign, int step [3]);
+    int offset [4];
+    int base [18][34];
+    int column;
+    int value;
+    logic [31:0] word;
+    offset[0] = 0;
+    offset[1] = sign * (step[0] + kind);
+    offset[2] = offset[1] - sign * step[1];
+    offset[3] = offset[2] + sign * (step[2] + 1 - kind);
+    for (int i = 0; i < 18 * 34; i++)
+      base[i / 34][i % 34] = 100 + urange(824);
+    for (int sram = 0; sram < 16; sram++)
+      for (int i = 0; i < WORDS; i++) begin
+        word = '0;
+        for (int part = 0; part < 3; part++) begin
+          column = 3 * (i % K) + part;
+          if (sram / 4 == lane && column < W + 2)
+            value = base[i / K][column] + offset[sram % 4];
+          else
+            value = urange(1024);
+          word[10 * part +: 10] = 10'(value);
+        end
+        window_mem[slot][sram][i] = word;
+      end
     compute_errors(slot);
   endfunction
 
@@ -1599,6 +1639,7 @@ module occ_tb;
     core_rst_n = 1'b0;
     @(negedge core_clk);
     powered_up = 1'b1;
+    occ_sram_check::enabled = 1'b1;
     repeat (5) @(negedge core_clk);
     @(negedge tck);
     #20;
@@ -1760,8 +1801,12 @@ module occ_tb;
     int lists [3];
     int first [3];
     int sizes [3];
+    int step [3];
+    int boundary;
+    int id;
     longint next;
     sizes = '{3, 3, 6};
+    step = '{40, 50, 30};
     commit(600, 800, 1000);
     for (int f = 0; f < 3; f++)
       lists[f] = new_list(f);
@@ -1802,6 +1847,23 @@ module occ_tb;
       commit_staged();
       note($sformatf("COMMIT acknowledged %0d cycles before the start expected in cycle %0d", next - last_ack_cycle,
                      next));
+    end
+    settle(20000);
+
+    // Errors equal to the thresholds. Tile t has lane t mod 4 alone valid, so each lane scores two
+    // blocks of each kind, one with rising and one with falling fields.
+    commit(9 * step[0], 9 * step[1], 9 * step[2]);
+    wait_cycles(2 * THRESHOLD_LAG);
+    boundary = new_list(3);
+    for (int t = 0; t < 8; t++)
+      for (int c = 0; c < 4; c++)
+        list_mem[boundary][t][16 * c + 14] = (c == t % 4);
+    send_list(boundary);
+    for (int j = 0; j < 16; j++) begin
+      id = new_block(3, j, boundary);
+      make_boundary_content(blk_slot[id], (j / 2) % 4, j % 2, (j < 8) ? 1 : -1, step);
+      void'(send_block(id));
+      expect_block(id);
     end
     settle(20000);
   endtask
@@ -2102,6 +2164,7 @@ module occ_tb;
     // test_mode holds MBIST off
     @(negedge core_clk);
     test_mode = 1'b1;
+    occ_sram_check::enabled = 1'b0;
     mbist_control(1'b1, 1'b0, captured);
     wait_cycles(100);
     mbist_control(1'b1, 1'b1, captured);
@@ -2116,6 +2179,7 @@ module occ_tb;
     mbist_control(1'b0, 1'b0, captured);
     @(negedge core_clk);
     test_mode = 1'b0;
+    occ_sram_check::enabled = 1'b1;
   endtask
 
   task automatic test_tap_reset();
@@ -2226,6 +2290,7 @@ module occ_tb;
   // Watchdog and dispatch
 
   task automatic finish_bench();
+    errors += occ_sram_check::errors;
     $display("labels %0d in %0d blocks; classes visible %0d covered %0d uncovered %0d unmatched %0d; reg acks %0d",
              labels_seen, blocks_checked, class_count[0], class_count[1], class_count[2], class_count[3], acks);
     if (errors == 0) begin

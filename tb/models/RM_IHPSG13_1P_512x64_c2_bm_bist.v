@@ -9,6 +9,7 @@
 // reads bit 40 of word 511 as 0 (stuck-at). With +sram_fault_aggressor=A as well, the cell is a coupling
 // victim instead: a write that takes the same bit of word A from 1 to 0 sets it to the value.
 `timescale 1ns/1ps
+`include "tb/occ_sram_check.svh"
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
     A_CLK,
     A_MEN,
@@ -154,6 +155,54 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       out <= write ? (stored(address) & ~mask) | (data & mask) : stored(address);
     if (enable && write)
       store(address, data, mask);
+  end
+
+  // Clock, read and BIST checks
+  // As for the window SRAMs, the clock must not run more than 12 cycles without an access outside
+  // MBIST, and a March C- run makes at most 5,120 operations.
+  localparam int IDLE_EDGES = 12;
+  localparam int MARCH_OPERATIONS = 10 * 512;
+
+  int idle = 0;
+  int march_operations = 0;
+
+  always @(posedge clock) begin
+    if (!occ_sram_check::enabled || A_BIST_EN || A_MEN) begin
+      idle = 0;
+    end else begin
+      idle++;
+      if (idle == IDLE_EDGES + 1)
+        occ_sram_check::fail($sformatf("%m: clock runs %0d cycles without an access outside MBIST", idle));
+    end
+  end
+
+  always @(posedge clock) begin
+    if (!occ_sram_check::enabled || !A_BIST_EN || !A_BIST_MEN) begin
+      march_operations = 0;
+    end else begin
+      march_operations++;
+      if (march_operations == MARCH_OPERATIONS + 1)
+        occ_sram_check::fail($sformatf("%m: MBIST makes more than %0d operations in one run", MARCH_OPERATIONS));
+    end
+  end
+
+  // A list is read once for each block, for the block's tile, and blocks start at least a block period
+  // apart. A core reset or MBIST between two reads lifts the limit.
+  realtime previous_read = -1.0;
+  int previous_resets = 0;
+
+  always @(posedge clock) begin
+    if (A_BIST_EN) begin
+      previous_read = -1.0;
+    end else if (occ_sram_check::enabled && A_MEN && A_REN) begin
+      // Reads fall on core clock edges, so 1 ns is far less than the step between two spacings
+      if (previous_read >= 0.0 && previous_resets == occ_sram_check::core_resets &&
+          $realtime - previous_read < occ_sram_check::block_period_ns - 1.0)
+        occ_sram_check::fail($sformatf("%m: read %0.1f ns after the previous read, less than a block period",
+                                       $realtime - previous_read));
+      previous_read = $realtime;
+      previous_resets = occ_sram_check::core_resets;
+    end
   end
 
   assign A_DOUT = out;

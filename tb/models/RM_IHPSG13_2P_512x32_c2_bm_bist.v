@@ -12,6 +12,7 @@
 // The kit does not define a read of the word that the other port writes in the same cycle. We return
 // the inverted word, so that any use of such a read shows.
 `timescale 1ns/1ps
+`include "tb/occ_sram_check.svh"
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
     A_CLK,
     A_MEN,
@@ -232,6 +233,52 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       store(b_address, b_data, b_mask);
       b_write_time = $time;
       b_write_address = b_address;
+    end
+  end
+
+  // Clock and BIST checks
+  // Outside MBIST a port's clock runs for its accesses, and a lane's read clock also between the reads
+  // of a block and for the drain after its last read. The drain ends within the 12 cycles allowed from
+  // a read to its label, so a longer run of edges without an access is a gate left open. The testbench
+  // turns the checks off while test_mode holds every gate open.
+  localparam int IDLE_EDGES = 12;
+  localparam int MARCH_OPERATIONS = 10 * 512;
+
+  int a_idle = 0;
+  int b_idle = 0;
+  int march_operations = 0;
+  int operations;
+
+  always @(posedge a_clock) begin
+    if (!occ_sram_check::enabled || A_BIST_EN || A_MEN) begin
+      a_idle = 0;
+    end else begin
+      a_idle++;
+      if (a_idle == IDLE_EDGES + 1)
+        occ_sram_check::fail($sformatf("%m: port A clock runs %0d cycles without an access outside MBIST", a_idle));
+    end
+  end
+
+  always @(posedge b_clock) begin
+    if (!occ_sram_check::enabled || B_BIST_EN || B_MEN) begin
+      b_idle = 0;
+    end else begin
+      b_idle++;
+      if (b_idle == IDLE_EDGES + 1)
+        occ_sram_check::fail($sformatf("%m: port B clock runs %0d cycles without an access outside MBIST", b_idle));
+    end
+  end
+
+  // March C- makes one operation a cycle on one of the two ports, 10 for each word, so a run is an
+  // unbroken stretch of at most 5,120 operations. The count restarts at the first cycle without one.
+  always @(posedge a_clock) begin
+    if (!occ_sram_check::enabled || !A_BIST_EN || !(A_BIST_MEN || B_BIST_MEN)) begin
+      march_operations = 0;
+    end else begin
+      operations = int'(A_BIST_MEN) + int'(B_BIST_MEN);
+      if (march_operations <= MARCH_OPERATIONS && march_operations + operations > MARCH_OPERATIONS)
+        occ_sram_check::fail($sformatf("%m: MBIST makes more than %0d operations in one run", MARCH_OPERATIONS));
+      march_operations += operations;
     end
   end
 
