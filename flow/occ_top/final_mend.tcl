@@ -205,8 +205,78 @@ foreach first [$block getInsts] {
 }
 puts "final_mend: $mended first stages mended"
 
-# Delay cells ahead of the named clock tree buffers
+# Delay cells ahead of the named clock tree buffers. A count of "auto" adds
+# them one at a time while the registers below the buffer arrive, on average
+# at the slow corner with sign-off's extraction, more than half a delay cell
+# ahead of the other registers of their clock (at most 6 cells).
 set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# The register clock pins below a tree buffer, through buffers, inverters,
+# delay cells and clock gates
+proc mend_sinks { buffer } {
+  set sinks {}
+  set work [list [get_nets -of_objects [get_pins [$buffer getName]/X]]]
+  while { [llength $work] } {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set gated [get_pins -quiet [get_full_name $cell]/GCLK]
+      if { [string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] ||
+           [string match sg13g2_dlygate* $master] } {
+        lappend work [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+      } elseif { $gated ne "" } {
+        lappend work [get_nets -of_objects $gated]
+      } elseif { [get_property $pin lib_pin_name] eq "CLK" } {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean slow-corner arrival of a list of clock pins
+proc mend_mean { pins } {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" } {
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 46 "final_mend: no timed clock pin in a group"
+  }
+  return [expr { $total / $count }]
+}
+
+# The gap in ns by which a buffer's registers arrive ahead of the other
+# registers of their clock
+proc mend_gap { buffer } {
+  set below [mend_sinks $buffer]
+  set names {}
+  foreach pin $below {
+    dict set names [get_full_name $pin] 1
+  }
+  # the clock port above the first register (the clock is created on its port)
+  set clock [occ::clock_root [sta::sta_to_db_inst [get_cells -of_objects [lindex $below 0]]]]
+  set others {}
+  foreach reg [all_registers -clock $clock -edge_triggered] {
+    set pin [get_pins -quiet [get_full_name $reg]/CLK]
+    if { $pin ne "" && ![dict exists $names [get_full_name $pin]] } {
+      lappend others $pin
+    }
+  }
+  set early [mend_mean $below]
+  set late [mend_mean $others]
+  puts [format "final_mend: %s: %d registers at %.3f ns, the other %d of %s at %.3f ns" \
+    [$buffer getName] [llength $below] $early [llength $others] $clock $late]
+  return [expr { $late - $early }]
+}
+
 set file [open $::env(OCC_FLOW)/occ_top/clock_mend.txt]
 set delays 0
 while { [gets $file line] >= 0 } {
@@ -216,16 +286,26 @@ while { [gets $file line] >= 0 } {
   }
   lassign $line name count
   set buffer [$block findInst $name]
-  if { $buffer eq "NULL" || ![string is integer -strict $count] || $count < 1 } {
+  if { $buffer eq "NULL" || !($count eq "auto" || ([string is integer -strict $count] && $count >= 1)) } {
     utl::error FLW 45 "final_mend: no clock buffer $name, or no count ($line)"
   }
   set input [$buffer findITerm A]
   set net [$input getNet]
   lappend touched $net
-  $input disconnect
   lassign [occ::center $buffer] x y
   set previous $net
-  for { set k 0 } { $k < $count } { incr k } {
+  set k 0
+  while { 1 } {
+    if { $count eq "auto" } {
+      set gap [mend_gap $buffer]
+      if { $k >= 6 || $gap < 0.3 } {
+        break
+      }
+    } elseif { $k >= $count } {
+      break
+    }
+    # The new cell goes between the chain so far and the buffer's input
+    $input disconnect
     set cell [odb::dbInst_create $block $delay clock_mend_${name}_$k]
     set out [odb::dbNet_create $block clock_mend_${name}_${k}_net]
     $out setSigType CLOCK
@@ -233,11 +313,12 @@ while { [gets $file line] >= 0 } {
     [$cell findITerm X] connect $out
     $cell setLocation [occ::dbu [expr { $x - 6.0 * ($k + 1) }]] [occ::dbu $y]
     $cell setPlacementStatus PLACED
+    $input connect $out
     set previous $out
+    incr k
     incr delays
   }
-  $input connect $previous
-  puts "final_mend: $count delay cells ahead of $name (net [$net getName])"
+  puts "final_mend: $k delay cells ahead of $name (net [$net getName])"
 }
 close $file
 puts "final_mend: $delays delay cells in the clock trees"
