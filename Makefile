@@ -144,15 +144,17 @@ top-base: top-route
 # the eco variant's 6_0_eco, then antenna and timing rounds, each in a
 # session of its own, to its 6_1_fill, then the flow's own report and GDS. Each is redone when its script or its input
 # database changes in content.
-# ECO_REROUTE_NETS names nets that the route stage left with a short.
-ECO_REROUTE_NETS ?= net4022
+# Every signal net in the route stage's last DRC report (ECO_ROUTE_DRC) is
+# routed again; ECO_REROUTE_NETS may name more.
+TOP_ROUTE_DRC = build/occ_top/reports/ihp-sg13g2/occ_top/base/5_route_drc.rpt
+ECO_REROUTE_NETS ?=
 top: top-base
-	@$(call restart,$(TOP_ECO)/6_0_eco.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb)
+	@$(call restart,$(TOP_ECO)/6_0_eco.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb $(TOP_ROUTE_DRC))
 	if [ ! -e $(TOP_ECO)/6_0_eco.odb ]; then \
 	  mkdir -p $(TOP_ECO) && rm -f $(TOP_ECO)/6_1_fill.* $(TOP_ECO)/6_final.* && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_in.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/5_eco_in.sdc && \
-	  $(TOP) FLOW_VARIANT=eco ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" run \
+	  $(TOP) FLOW_VARIANT=eco ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_ROUTE_DRC=$(CURDIR)/$(TOP_ROUTE_DRC) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco && \
 	  rm -f $(TOP_ECO)/5_eco_in.odb || exit 1; \
 	fi

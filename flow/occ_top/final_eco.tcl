@@ -13,7 +13,8 @@
 # - the scan lockup latches in front of each lane's scan inputs, moved beside
 #   the lane pin: the latch passes data on the falling edge, so the wire after
 #   it has half a cycle and the wire before it a whole one;
-# - any net that the route stage left with a short, by rerouting it;
+# - any net that the route stage's DRC report names (a short left by the
+#   last detailed route), by rerouting it;
 # - antennas still over the ratio after the reroute (final_antenna.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
@@ -77,14 +78,47 @@ repair_timing -hold -hold_margin 0.08
 occ::place_changed $before
 occ::unroute_changed $before
 
-# Nets that the route stage left with a short are routed again
-if { [info exists ::env(ECO_REROUTE_NETS)] } {
-  foreach name $::env(ECO_REROUTE_NETS) {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      puts "final_eco: $name rerouted"
+# Nets that the route stage left with a violation are routed again: every
+# signal net that the route stage's last DRC report (ECO_ROUTE_DRC) names,
+# and any that ECO_REROUTE_NETS adds. The supply nets stay.
+set reroute {}
+if { [info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne "" } {
+  if { ![file readable $::env(ECO_ROUTE_DRC)] } {
+    utl::error FLW 47 "final_eco: no route DRC report $::env(ECO_ROUTE_DRC)"
+  }
+  set file [open $::env(ECO_ROUTE_DRC)]
+  set violations 0
+  while { [gets $file line] >= 0 } {
+    if { [string match *violation\ type:* $line] } {
+      incr violations
     }
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          lappend reroute [string map {\\ {}} $name]
+        }
+      }
+    }
+  }
+  close $file
+  puts "final_eco: $violations violations in $::env(ECO_ROUTE_DRC)"
+}
+if { [info exists ::env(ECO_REROUTE_NETS)] } {
+  lappend reroute {*}$::env(ECO_REROUTE_NETS)
+}
+foreach name [lsort -unique $reroute] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    # the repair above removed it, and its wires with it
+    puts "final_eco: $name is gone after the repair"
+    continue
+  }
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    puts "final_eco: $name rerouted"
   }
 }
 global_route -end_incremental
