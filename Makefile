@@ -107,6 +107,16 @@ lane-abstract:
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
+# The views again only where one is missing or the routed lane or the view
+# scripts changed in content. The flow's own make judges the top's synthesis
+# by the dates of the lane's views, so views written again with the same
+# content would start the whole top again.
+LANE_VIEWS = $(LANE_RESULTS)/occ_lane.lef $(foreach corner,$(CORNERS_OF_VIEWS),$(LANE_RESULTS)/occ_lane_$(corner).lib)
+.PHONY: lane-views
+lane-views:
+	@$(call restart,$(LANE_RESULTS)/occ_lane_fast.lib,flow/occ_lane/abstract.tcl flow/lib.tcl constraints/occ_lane/views.sdc $(LANE_RESULTS)/6_final.odb)
+	@if ls $(LANE_VIEWS) >/dev/null 2>&1; then echo "lane views up to date"; else $(MAKE) lane-abstract; fi
+
 # Top
 top-synth: $(LANE_RESULTS)/occ_lane.lef
 	@$(call restart,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_SYNTH_INPUTS))
@@ -287,7 +297,7 @@ FAILED = build/signoff.failed
 signoff:
 	mkdir -p build
 	rm -f $(FAILED)
-	$(MAKE) lane lane-abstract || echo "lane flow" >> $(FAILED)
+	$(MAKE) lane lane-views || echo "lane flow" >> $(FAILED)
 	{ signoff run signoff/occ_lane.toml -j $(NUM_CORES) > build/signoff_occ_lane.log 2>&1 || \
 	    echo "occ_lane sign-off" >> $(FAILED); } & \
 	$(MAKE) top top-views || echo "top flow" >> $(FAILED); \
