@@ -242,3 +242,28 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 28,732 / 518,200 um2
      - `top-24 <top-24.rst>`__ (SIGNOFF PASS, 30 checks; chains 791 to 804, hops up to 199.3 um;
        stricter antenna deck: none above 220)
+   * - lane-8
+     - b08f226
+     - lane
+     - ``make signoff`` from a clean checkout: lane to GDS and views; whole sign-off, again
+       with the testbench of a6fc0a6
+     - +0.055 (sign-off)
+     - 0 (sign-off)
+     - +0.064 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 27,226 synthesized / 672,671 um2
+     - `make-signoff <make-signoff.rst>`__ (SIGNOFF PASS, 28 checks in the clean clone, 29 with
+       the lock; the same figures as lane-5 and lane-6)
+   * - top-25
+     - b08f226, final ECO from 4c44e09
+     - top
+     - ``make signoff`` from a clean checkout: routed; final ECO under way at the time of writing
+     - -1.40 after the route stage (its own extraction as sign-off's)
+     - -168.8 (same)
+     - +0.07 (same)
+     - 0
+     - 4 shorts with the supply after the route stage, routed again in the final ECO
+     - 27,738 / 499,116 um2 after the route stage
+     - `make-signoff <make-signoff.rst>`__ (repeats byte for byte through the clock tree in a
+       second clean clone)

@@ -1,0 +1,198 @@
+===========================================================
+make-signoff: every level from a clean checkout (lane-8, top-25)
+===========================================================
+
+``make signoff`` builds the lane to GDS and its three timing views, then runs the lane's
+sign-off beside the top's flow (synthesis to the final mend, variant ``eco2``, and the top's
+views), then the top's sign-off and the project's own scripts on the final databases. Each
+level's flow runs at the thread count pinned in the Makefile (lane 8, top 7, final mend 8); the
+sign-off command and the scripts at ``NUM_CORES=8``. Every attempt below started from a fresh
+clone of main with an empty ``build/``.
+
+Attempt 1: commit cacb6e3
+=========================
+
+Started 2026-12-22 00:09:48Z on the machine that had built runs lane-6 and top-24.
+
+- The lane's flow took 23 minutes at 8 threads, and its results were the same in content as run
+  lane-6's: ``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``,
+  ``6_final.def``, ``6_final.v``, ``occ_lane.lef`` and the three Liberty views had the same
+  SHA-1 as run lane-6's files. The GDS and SPEF differed only in the dates written into them.
+- The top's floorplan did not repeat run top-22's. Its fence groups (``flow/occ_top/regions.tcl``)
+  held the same cells in another order, and global placement then differed (``3_3_place_gp``:
+  21,141 cells, against 21,134). The cause: ``lsort -unique`` on database objects sorts their
+  handles, whose order follows memory addresses, in three places (the staging fences, the spread
+  error registers, the final mend's touched nets). The attempt was stopped at global route.
+
+Commit b08f226 sorts those lists by name (``occ::compare_names``). Run top-24's database
+therefore cannot be rebuilt from the committed flow: its groups came from an order that no
+later run repeats. The top that ``make signoff`` builds from b08f226 on is a new layout, run
+top-25, and the pieces of the final mend that name objects of run top-24's layout
+(``flow/occ_top/clock_mend.txt``, ``ECO_REROUTE_NETS = net4022`` and
+``flow/occ_top/strict_antenna_pins.txt``) may not fit it.
+
+Attempt 2: commit b08f226
+=========================
+
+Started 00:57:39Z on the same machine. The lane was built by about 01:20 and the top's
+synthesis had begun when the machine was shut down at about 01:40. Nothing of this attempt was
+kept: the next machine had an empty ``/var/cache``.
+
+Attempt 3: commit b08f226, run lane-8 and run top-25
+====================================================
+
+Started 2026-12-22 01:39:41Z on a new machine with empty build folders (log
+``build/make_signoff.log`` of that clone, not committed).
+
+Lane (run lane-8)
+-----------------
+
+Synthesis to the third timing view from 01:39:56 to 02:09:22 (29.5 minutes at 8 threads). SHA-1
+of its results, so that a later rebuild can be compared with it:
+
+.. code-block:: text
+
+   edf27a033c43c01f3bfc87bec5f547bda744c300  1_2_yosys.v
+   724374ae7ae871f4087667d0147013bdd0fc2497  3_place.odb
+   138f7279966133c8d61c78445403ca02d540556d  4_cts.odb
+   f0cd11a363151e6615bd0ce87a55cfac5a77d205  5_2_route.odb
+   6d87731b1365337875fc2134aa73f38fa505232f  6_final.def
+   dd1e62781f77c866201bb23b751dd83541e9f728  6_final.v
+   4c5a6a4d668d8349f80b97b320e942eb6a3d3142  occ_lane.lef
+   c73dbb6b697d849d76f34c31c7d7b88639a1b396  occ_lane_slow.lib
+   9acb1998fdc23f802a6d017cdacf9d7eac488745  occ_lane_typ.lib
+   25386c3a06b23067bdd32f9cdbc8d06dedfde2db  occ_lane_fast.lib
+
+The files of run lane-6 were lost with the old machine, so these could not be compared with them
+byte for byte; the sign-off figures below can be compared with the records.
+
+The lane's sign-off ran beside the top's flow, at ``NUM_CORES=8``, on the testbench of
+b08f226 (before the SRAM pin checks of ``runs/mutants.rst``): SIGNOFF PASS, 28 checks passed
+(lock, frozen, rebuilt, levels, goals and faults not applicable to the lane), in 46 minutes, of
+which the DRC deck took 2,740 s. Its figures equal run lane-5's and lane-6's as recorded:
+
+.. code-block:: text
+
+   setup_slack_ns=0.055177 hold_slack_ns=0.063644 synth_cells=27226 cell_area_um2=6.7267e+05
+   wire_length_um=2.3547e+06 power_mw=52.652 bench_mbist_cycles=7073 timed_endpoints=49512
+
+The record check (17 items) passed against ``runs/signoff.csv``. The mutants check left the six
+survivors that ``runs/mutants.rst`` lists for the earlier testbench (lane 3, 8, 16, 103, 104,
+105). With the later testbench (commit dafed22) the lane's gatesim check passed on this
+netlist, 24 of 24 items.
+
+The three views were each written in a session of their own (``make lane-abstract``), as the
+partition note of the sign-off command's closing help asks: a lane output's delay in the first
+row of its table reads 3.54 ns in the slow view, 2.27 in the typical and 1.58 in the fast one.
+
+Top (run top-25)
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - elapsed
+     - figures
+   * - synthesis
+     - 02:09:55
+     - 13 s
+     - \-
+   * - floorplan
+     - 02:10:36
+     - 13 s
+     - \-
+   * - global placement
+     - 02:17:58
+     - 7.0 min
+     - \-
+   * - resizing, detailed placement, timing repair
+     - 02:20:34
+     - 2.1 min
+     - \-
+   * - clock tree (with the post-tree balance and repair)
+     - 02:27:54
+     - 7.2 min
+     - 944 hold buffers in the post-tree repair, hold +0.051 ns in the flow's estimate
+   * - global route (with its repair)
+     - 02:33:18
+     - 5.3 min
+     - overflow 0, 4.46 m of wire; setup -0.719 ns, TNS -470 ns after the setup repair
+       (the flow's estimate, which reads about 0.6 ns worse at global route than after
+       extraction); hold +0.050 ns
+   * - detailed route, with the route stage's ECO (``flow/route_eco.tcl``)
+     - 04:21:21
+     - 1 h 48 min
+     - first detailed route 44 min, 0 violations, setup -0.88 ns with sign-off's extraction;
+       the ECO's repair (173 buffers for slew and load, 27 cells resized for setup, 3 hold
+       buffers) and its antenna diodes, then a second detailed route of 58 min, which ended
+       with 4 shorts with the supply; then setup -1.40 ns, TNS -168.8 ns, hold +0.07 ns with
+       sign-off's extraction, and slew over the limit on long spine and diode nets
+   * - finish (report, GDS)
+     - 04:24:07
+     - 2.8 min
+     - 27,738 cells, 499,116 um2 (no fill or macros); 1,589 antenna diodes
+
+Repeatability of the top
+------------------------
+
+A second fresh clone of b08f226 ran ``make top-place`` and then ``make top-cts`` at the same
+thread count, with the lane of this attempt. Every file that both wrote was the same in content:
+``1_2_yosys.v``, ``1_synth.odb``, all floorplan databases, ``3_3_place_gp.odb``,
+``3_4_place_resized.odb``, ``3_5_place_dp.odb``, ``3_6_place_repair_timing.odb``,
+``3_place.odb``, ``4_1_cts.odb``, ``4_cts.odb`` and ``4_cts.sdc``. With the handles no longer
+sorted, the top repeats through the clock tree. (The scan order files ``scan_order_3.txt`` and
+``scan_places_3.txt`` differed only because the names count the calls of a session, so the
+clock tree stage's pass overwrote the global placement stage's third in the longer run.)
+
+host_clk at the clock tree
+--------------------------
+
+``flow/occ_top/clock_mend.txt`` delays ``clkbuf_2_3_0_host_clk`` by three delay cells, because in
+run top-22 all 61 early ``host_clk`` sinks hung under it. On this attempt's ``4_cts.odb``, with
+the flow's libraries at the slow corner (a scratch measurement, not a sign-off figure), the
+``host_clk`` registers arrive as follows by the second-level buffer above them:
+
+.. code-block:: text
+
+   clkbuf_2_0_0_host_clk   55 registers   3.521 to 3.764 ns, mean 3.653
+   clkbuf_2_1_0_host_clk   42 registers   3.313 to 3.743 ns, mean 3.508
+   clkbuf_2_2_0_host_clk   37 registers   3.605 to 3.740 ns, mean 3.721
+   clkbuf_2_3_0_host_clk   47 registers   2.612 to 3.158 ns, mean 2.997
+
+The same branch is early again, by about 0.6 ns at this stage. Whether three delay cells (about
+0.6 ns each at the slow corner) are still the right count can only be read on the routed and
+extracted database: in run top-22 the early group was 2 ns ahead at sign-off.
+
+Where it stands
+---------------
+
+The route stage left four shorts with the supply (``5_route_drc.rpt``): two on
+``clknet_1_1_1_clock_tap_west2_net`` with VDD, on Metal2 and Metal4 near (215, 1,576) um, and
+one each on ``spine_buffer_1025_net`` and ``spine_buffer_4142_net`` with VSS on Metal3 near
+(253, 1,580) um. The final ECO reroutes the nets in ``ECO_REROUTE_NETS``, which named
+``net4022``, the short of run top-22; here that name meant nothing. The run was stopped two
+minutes into the final ECO, and commit 4c44e09 makes the final ECO reroute every signal net that
+the route stage's last DRC report names. Commit a6fc0a6 had already made the final mend's delay
+count ahead of ``clkbuf_2_3_0_host_clk`` a measurement (``auto``).
+
+The run was resumed at 04:29 with the clone moved to those commits; the stages before the final
+ECO read none of the files they changed. The first try to resume wrote the lane's three views
+again: the Makefile ran ``lane-abstract`` unconditionally, and though the views came out with
+the same SHA-1, their new dates would have made the flow's own make synthesize the top again
+(its synthesis and floorplan depend on the views by date). It was stopped before the top's
+make began, the views' dates were set back, and commit 6dc51da writes the views
+only where one is missing or the routed lane or the view scripts changed in content
+(``make lane-views``). The resumed run then found every stage of the top up to the route
+stage's GDS done, and the lane's sign-off ran again beside the final ECO.
+
+Final ECO (``flow/occ_top/final_eco.tcl``): with sign-off's extraction, before: setup -1.40 ns,
+TNS -168.8 ns, hold +0.07 ns, 264 antenna nets; its repair: 82 buffers and 24 resized cells for
+slew and load, then 18 cells resized and 14 pin swaps for setup (301 endpoints, to +0.113 ns in
+the repair's own estimate), 12 hold buffers (+0.081 ns); the three nets with shorts were routed
+again.
+
+At the time of writing (04:40 UTC) the final ECO was in its detailed route. The remaining steps
+(four antenna and two timing rounds, the final mend, the views, the top's sign-off and the own
+scripts) had not run.

@@ -31,6 +31,16 @@ gave SIGNOFF PASS with 30 checks passed; setup is met by 0.134 ns and hold by 0.
 chains are 791 to 804 flops (1.62% apart) with hops up to 199.3 um, and the project's own checks
 that the sign-off command does not make pass on it (see [Status](#status)).
 
+Run top-24 cannot be rebuilt from the committed flow. Its floorplan's fence groups were filled
+in an order that followed memory addresses; commit b08f226 sorts them by name, and from then on
+the top repeats byte for byte through the clock tree (two clean clones compared, run top-25 in
+`runs/make-signoff.rst`), but it is a different layout from run top-24's. The hand-made inputs
+of the final ECO and final mend that named objects of run top-24's layout now measure the layout
+instead (commits a6fc0a6 and 4c44e09). The top that the committed flow builds, run top-25, has
+not yet been signed off: `make signoff` from a clean checkout ran the lane to SIGNOFF PASS (run
+lane-8, the same figures as lane-5 and lane-6) and took the top through detailed routing, and
+its final ECO was running when this was written (`runs/make-signoff.rst`).
+
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
 bench of run top-19 had failed from one random power-up state, and the RTL bench at 9 of 30. The
@@ -48,7 +58,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; top-23, 4928e4b; top-24, ca69759 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-23, 4928e4b; top-24, ca69759 |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 sign-off |
@@ -109,9 +119,11 @@ verdict, where it must fail.
 
 Closed: full-size RTL of both levels, frozen at commit 011a026; the testbench's twelve runs on RTL
 and on the synthesized and final netlists of both levels; coverage and mutants at both levels;
-`occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-7); `occ_top` signed off (SIGNOFF PASS,
-run top-24, which `make top` builds: the scan order within 200 um and 2%, the final ECO and the
-final mend; earlier runs top-20 and top-23 with the old order); on run top-24 the scan shift
+`occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-8; lane-8 built by `make signoff` from a
+clean checkout of commit b08f226, and signed off again with the testbench of commit a6fc0a6);
+`occ_top` signed off (SIGNOFF PASS, run top-24, built by the flow of commit ca69759: the scan
+order within 200 um and 2%, the final ECO and the final mend; earlier runs top-20 and top-23 with
+the old order); on run top-24 the scan shift
 simulation, the four-state check, the floorplan and scan check, the targets check and the
 stricter antenna deck pass, and so does flat timing across the hierarchy in all 8 mode and corner runs; the top's hand-off views (`make top-views`: LEF and a
 Liberty view per corner, one corner a session) written from run top-24's database, and the test
@@ -127,5 +139,8 @@ sign-off command does not make):
   capture (`u_reg_core.resend_request` into the first stage of `u_reg_file.u_resend_sync`),
   against +0.055 ns and +0.024 ns on 0.1.3. Neither the flow nor the sign-off command has been run
   on the later revision;
-- `make signoff` (every level from a clean checkout) has not been run end to end; each of its
-  steps has run on its own on these databases.
+- `make signoff` (every level from a clean checkout) has not been run end to end, and the top
+  that the committed flow builds (run top-25) has not been signed off; run top-24, which was,
+  cannot be rebuilt from committed files (`runs/make-signoff.rst`);
+- the top's gate-level bench (the sign-off command's gatesim check) has not been run with the
+  SRAM pin checks of commit dafed22 (`runs/mutants.rst`); the lane's has, and passes.
