@@ -1,6 +1,6 @@
-===========================================================
+================================================================
 make-signoff: every level from a clean checkout (lane-8, top-25)
-===========================================================
+================================================================
 
 ``make signoff`` builds the lane to GDS and its three timing views, then runs the lane's
 sign-off beside the top's flow (synthesis to the final mend, variant ``eco2``, and the top's
@@ -133,6 +133,11 @@ Top (run top-25)
      - 04:24:07
      - 2.8 min
      - 27,738 cells, 499,116 um2 (no fill or macros); 1,589 antenna diodes
+
+Layout picture of the routed top before the final ECO (the flow's own ``final_all`` picture of
+the base variant): ``runs/img/occ_top_top25_route.png``.
+
+.. image:: img/occ_top_top25_route.png
 
 Repeatability of the top
 ------------------------
