@@ -157,6 +157,10 @@ top-base: top-route
 # Every signal net in the route stage's last DRC report (ECO_ROUTE_DRC) is
 # routed again; ECO_REROUTE_NETS may name more.
 TOP_ROUTE_DRC = build/occ_top/reports/ihp-sg13g2/occ_top/base/5_route_drc.rpt
+# Each antenna and timing round, and the final mend, routes again the signal
+# nets that the previous stage's DRC report names (flow/occ_top/eco_lib.tcl);
+# the final mend reads the eco variant's last round's report
+TOP_ECO_LAST_DRC = build/occ_top/reports/ihp-sg13g2/occ_top/eco/6_0_antenna_4.drc.rpt
 ECO_REROUTE_NETS ?=
 top: top-base
 	@$(call restart,$(TOP_ECO)/6_0_eco.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb $(TOP_ROUTE_DRC))
@@ -168,7 +172,7 @@ top: top-base
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco && \
 	  rm -f $(TOP_ECO)/5_eco_in.odb || exit 1; \
 	fi
-	@$(call restart,$(TOP_ECO)/6_1_fill.odb,flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl $(TOP_ECO)/6_0_eco.odb)
+	@$(call restart,$(TOP_ECO)/6_1_fill.odb,flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl flow/occ_top/eco_lib.tcl $(TOP_ECO)/6_0_eco.odb)
 	if [ ! -e $(TOP_ECO)/6_1_fill.odb ]; then \
 	  rm -f $(TOP_ECO)/6_final.* && \
 	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=1 ECO_IN=6_0_eco.odb ECO_OUT=6_0_antenna_1.odb run \
@@ -187,13 +191,13 @@ top: top-base
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc || exit 1; \
 	fi
 	[ -e $(TOP_ECO)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco do-6_report do-gds
-	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_mend.tcl flow/occ_top/clock_mend.txt flow/occ_top/final_antenna.tcl flow/occ_top/strict_antenna.tcl flow/occ_top/strict_antenna_pins.txt $(TOP_ECO)/6_final.odb)
+	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_mend.tcl flow/occ_top/clock_mend.txt flow/occ_top/final_antenna.tcl flow/occ_top/strict_antenna.tcl flow/occ_top/strict_antenna_pins.txt flow/occ_top/eco_lib.tcl $(TOP_ECO)/6_final.odb $(TOP_ECO_LAST_DRC))
 	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
 	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_final.* && \
 	  cp $(TOP_ECO)/6_final.odb $(TOP_FINAL)/5_eco_in.odb && \
 	  cp $(TOP_ECO)/6_final.sdc $(TOP_FINAL)/5_eco_in.sdc && \
 	  if grep -q '^[^#[:space:]]' flow/occ_top/strict_antenna_pins.txt; then mended=6_0_antenna_5.odb; else mended=6_1_fill.odb; fi && \
-	  $(TOP_MEND) FLOW_VARIANT=eco2 ECO_IN=5_eco_in.odb ECO_OUT=6_0_final_mend.odb run \
+	  $(TOP_MEND) FLOW_VARIANT=eco2 ECO_IN=5_eco_in.odb ECO_OUT=6_0_final_mend.odb ECO_PREVIOUS_DRC=$(CURDIR)/$(TOP_ECO_LAST_DRC) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_mend.tcl RUN_LOG_NAME_STEM=6_0_final_mend && \
 	  $(TOP_MEND) FLOW_VARIANT=eco2 ECO_ROUND=5 ECO_IN=6_0_final_mend.odb ECO_OUT=$$mended run \
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_5 && \

@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_eco_in.sdc
 source $::env(OCC_FLOW)/lib.tcl
+source $::env(OCC_FLOW)/occ_top/eco_lib.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(OCC_FLOW)/occ_top/global_route_layers.tcl
 set_propagated_clock [all_clocks]
@@ -88,6 +89,11 @@ puts "final_antenna: round $round, [dict size $pins] pins, $diodes diodes in all
 global_connect
 occ::place_changed $before
 occ::unroute_changed $before
+# Nets that the previous stage's detailed route left with a violation
+set previous [occ::report_of_stage $::env(REPORTS_DIR) $::env(ECO_IN)]
+if { $previous ne "" } {
+  occ::unroute_reported $previous
+}
 global_route -end_incremental
 detailed_route {*}$route_args -droute_end_iter 20
 puts "final_antenna: antenna nets after round $round: [check_antennas]"

@@ -18,6 +18,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_eco_in.sdc
 source $::env(OCC_FLOW)/lib.tcl
+source $::env(OCC_FLOW)/occ_top/eco_lib.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(OCC_FLOW)/occ_top/global_route_layers.tcl
 set_propagated_clock [all_clocks]
@@ -340,6 +341,10 @@ foreach net [lsort -unique -command occ::compare_names $touched] {
   }
 }
 puts "final_mend: wires of $destroyed more touched nets removed"
+# Nets that the eco variant's last detailed route left with a violation
+if { [info exists ::env(ECO_PREVIOUS_DRC)] } {
+  occ::unroute_reported $::env(ECO_PREVIOUS_DRC)
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_final_mend.drc.rpt -verbose 1 -droute_end_iter 20
 puts "final_mend: antenna nets after the reroute: [check_antennas]"

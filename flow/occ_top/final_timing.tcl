@@ -9,6 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_eco_in.sdc
 source $::env(OCC_FLOW)/lib.tcl
+source $::env(OCC_FLOW)/occ_top/eco_lib.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(OCC_FLOW)/occ_top/global_route_layers.tcl
 set_propagated_clock [all_clocks]
@@ -37,6 +38,11 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence unbuffer,sizeu
 repair_timing -hold -hold_margin 0.08
 occ::place_changed $before
 occ::unroute_changed $before
+# Nets that the previous stage's detailed route left with a violation
+set previous [occ::report_of_stage $::env(REPORTS_DIR) $::env(ECO_IN)]
+if { $previous ne "" } {
+  occ::unroute_reported $previous
+}
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_timing_$::env(ECO_ROUND).drc.rpt -verbose 1 -droute_end_iter 20
