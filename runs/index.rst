@@ -256,9 +256,10 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - `make-signoff <make-signoff.rst>`__ (SIGNOFF PASS, 28 checks in the clean clone, 29 with
        the lock; the same figures as lane-5 and lane-6)
    * - top-25
-     - b08f226, final ECO from 4c44e09
+     - b08f226; final ECO from 4c44e09, its rounds from 691790f
      - top
-     - ``make signoff`` from a clean checkout: routed; final ECO under way at the time of writing
+     - ``make signoff`` from a clean checkout: routed; final ECO into its first antenna round
+       (where the record ends)
      - -1.40 after the route stage (its own extraction as sign-off's)
      - -168.8 (same)
      - +0.07 (same)

@@ -198,6 +198,28 @@ slew and load, then 18 cells resized and 14 pin swaps for setup (301 endpoints, 
 the repair's own estimate), 12 hold buffers (+0.081 ns); the three nets with shorts were routed
 again.
 
-At the time of writing (04:40 UTC) the final ECO was in its detailed route. The remaining steps
-(four antenna and two timing rounds, the final mend, the views, the top's sign-off and the own
-scripts) had not run.
+The final ECO's detailed route (22 minutes) left one violation: a short of ``net6950`` with VSS
+on Metal3 at (254.3, 1,580.0) um, where a VSS via stack runs from the TopMetal1 strap at
+x = 250.0 to 256.2 um down to the Metal1 rail at y = 1,580 um; the route stage's shorts were at
+the same stack. The antenna and timing rounds that follow reroute only the nets they change, so
+such a short could stay to the end. Commit 691790f makes each antenna and timing round, and the
+final mend, route again every signal net that the previous stage's DRC report names
+(``flow/occ_top/eco_lib.tcl``; a missing report stops the round with FLW-0049, seen on a name
+that does not exist; on this database it removed the wires of ``net6950``). The run was
+stopped 12 minutes into the first antenna round (272 antenna nets before it; 344 pins, 204
+diodes, 140 buffers at the largest size) and resumed at 05:06 with the clone at 691790f. The
+final ECO's script did not change, so its ``6_0_eco.odb`` was kept, and the rounds started
+again from the first.
+
+The lane's sign-off ran again beside the resumed top, on the clone at 691790f: SIGNOFF PASS,
+28 checks (the same figures). With the clone moved to 691790f, CI's test command passed in a
+clean clone with an empty HOME (17 minutes).
+
+At 06:45 UTC, when this record was last written, the first antenna round's detailed route
+was in its 17th iteration with 47 violations (7,849 after its first), one hour and 40 minutes
+in; top-22's first antenna round had needed 16 iterations. What the round leaves, the second
+round now routes again. The remaining steps (three more antenna and two timing rounds, the
+eco variant's GDS, the final mend and its antenna round, the views, the top's sign-off and the
+own scripts) had not run. They take longer than the session that started the run had left,
+and a session's runs end with it, so the run is to be resumed with ``make signoff`` in the same
+clone where its build folder survives, or repeated from a clean checkout.

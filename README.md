@@ -36,10 +36,11 @@ in an order that followed memory addresses; commit b08f226 sorts them by name, a
 the top repeats byte for byte through the clock tree (two clean clones compared, run top-25 in
 `runs/make-signoff.rst`), but it is a different layout from run top-24's. The hand-made inputs
 of the final ECO and final mend that named objects of run top-24's layout now measure the layout
-instead (commits a6fc0a6 and 4c44e09). The top that the committed flow builds, run top-25, has
+instead (commits a6fc0a6 and 4c44e09), and each round of the final ECO routes again the nets
+that the previous stage left with a router violation (commit 691790f). The top that the committed flow builds, run top-25, has
 not yet been signed off: `make signoff` from a clean checkout ran the lane to SIGNOFF PASS (run
-lane-8, the same figures as lane-5 and lane-6) and took the top through detailed routing, and
-its final ECO was running when this was written (`runs/make-signoff.rst`).
+lane-8, the same figures as lane-5 and lane-6) and took the top through detailed routing and its final ECO into
+the first antenna round, where the record (`runs/make-signoff.rst`) ends.
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
