@@ -220,6 +220,6 @@ was in its 17th iteration with 47 violations (7,849 after its first), one hour a
 in; top-22's first antenna round had needed 16 iterations. What the round leaves, the second
 round now routes again. The remaining steps (three more antenna and two timing rounds, the
 eco variant's GDS, the final mend and its antenna round, the views, the top's sign-off and the
-own scripts) had not run. They take longer than the session that started the run had left,
-and a session's runs end with it, so the run is to be resumed with ``make signoff`` in the same
-clone where its build folder survives, or repeated from a clean checkout.
+own scripts) had not run. They need more hours than the machine had left for this run, so the
+run is to be resumed with ``make signoff`` in the same clone where its build folder survives,
+or repeated from a clean checkout.
