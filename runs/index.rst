@@ -258,8 +258,8 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
    * - top-25
      - b08f226; final ECO from 4c44e09, its rounds from 691790f
      - top
-     - ``make signoff`` from a clean checkout: routed; final ECO into its first antenna round
-       (where the record ends)
+     - ``make signoff`` from a clean checkout: routed; final ECO through its first antenna round
+       (-0.30 ns setup, +0.07 ns hold after it, 119 antenna nets), into its second
      - -1.40 after the route stage (its own extraction as sign-off's)
      - -168.8 (same)
      - +0.07 (same)

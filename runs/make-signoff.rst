@@ -215,10 +215,14 @@ The lane's sign-off ran again beside the resumed top, on the clone at 691790f: S
 28 checks (the same figures). With the clone moved to 691790f, CI's test command passed in a
 clean clone with an empty HOME (17 minutes).
 
-At 06:45 UTC, when this record was last written, the first antenna round's detailed route
-was in its 17th iteration with 47 violations (7,849 after its first), one hour and 40 minutes
-in; top-22's first antenna round had needed 16 iterations. What the round leaves, the second
-round now routes again. The remaining steps (three more antenna and two timing rounds, the
+The first antenna round took 1 h 46 min (05:06 to 06:52); its detailed route stopped at the
+cap of 20 iterations with 7 violations (7,849 after its first). It left 119 antenna nets (from
+272), setup -0.30 ns and hold +0.07 ns with sign-off's extraction (run top-22's first round:
+276 to 77, -0.63 and +0.08). The second round began by removing the wires of the three signal
+nets in those 7 violations (``clknet_3_6_2_tck``, ``net4785``, ``spine_buffer_116_net``), then
+140 pins (301 diodes in all, as the round counts them, and 43 buffers at the largest size), and was routing when this record
+was last written (07:00 UTC). The remaining steps (the rest of the second antenna round, two
+more antenna and two timing rounds, the
 eco variant's GDS, the final mend and its antenna round, the views, the top's sign-off and the
 own scripts) had not run. They need more hours than the machine had left for this run, so the
 run is to be resumed with ``make signoff`` in the same clone where its build folder survives,

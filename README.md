@@ -39,8 +39,9 @@ of the final ECO and final mend that named objects of run top-24's layout now me
 instead (commits a6fc0a6 and 4c44e09), and each round of the final ECO routes again the nets
 that the previous stage left with a router violation (commit 691790f). The top that the committed flow builds, run top-25, has
 not yet been signed off: `make signoff` from a clean checkout ran the lane to SIGNOFF PASS (run
-lane-8, the same figures as lane-5 and lane-6) and took the top through detailed routing and its final ECO into
-the first antenna round, where the record (`runs/make-signoff.rst`) ends.
+lane-8, the same figures as lane-5 and lane-6) and took the top through detailed routing and its final ECO
+through the first antenna round (setup -0.30 ns, hold +0.07 ns with sign-off's extraction, 119
+antenna nets left for the later rounds), where the record (`runs/make-signoff.rst`) ends.
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
