@@ -162,6 +162,15 @@ TOP_ROUTE_DRC = build/occ_top/reports/ihp-sg13g2/occ_top/base/5_route_drc.rpt
 # the final mend reads the eco variant's last round's report
 TOP_ECO_LAST_DRC = build/occ_top/reports/ihp-sg13g2/occ_top/eco/6_0_antenna_4.drc.rpt
 ECO_REROUTE_NETS ?=
+# One antenna or timing round, from the eco variant's $(3) to its $(4), kept
+# and done again only when the round scripts or $(3) change in content, so that
+# a stopped chain resumes at the first round that is missing. The variant's
+# database after its last round is only reported (6_final.odb); its GDS is not
+# written, since the final mend's variant is the one that is streamed.
+TOP_ECO_ROUND_SCRIPTS = flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl flow/occ_top/eco_lib.tcl
+eco_round = { $(call restart,$(TOP_ECO)/$(4),$(TOP_ECO_ROUND_SCRIPTS) $(TOP_ECO)/$(3)); \
+  [ -e $(TOP_ECO)/$(4) ] || $(TOP) FLOW_VARIANT=eco ECO_ROUND=$(2) ECO_IN=$(3) ECO_OUT=$(4) run \
+    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_$(1).tcl RUN_LOG_NAME_STEM=6_0_$(1)_$(2); }
 top: top-base
 	@$(call restart,$(TOP_ECO)/6_0_eco.odb,flow/occ_top/final_eco.tcl $(TOP_RESULTS)/6_final.odb $(TOP_ROUTE_DRC))
 	if [ ! -e $(TOP_ECO)/6_0_eco.odb ]; then \
@@ -172,25 +181,20 @@ top: top-base
 	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco && \
 	  rm -f $(TOP_ECO)/5_eco_in.odb || exit 1; \
 	fi
-	@$(call restart,$(TOP_ECO)/6_1_fill.odb,flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl flow/occ_top/eco_lib.tcl $(TOP_ECO)/6_0_eco.odb)
+	@$(call restart,$(TOP_ECO)/6_1_fill.odb,$(TOP_ECO_ROUND_SCRIPTS) $(TOP_ECO)/6_0_eco.odb)
 	if [ ! -e $(TOP_ECO)/6_1_fill.odb ]; then \
 	  rm -f $(TOP_ECO)/6_final.* && \
-	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=1 ECO_IN=6_0_eco.odb ECO_OUT=6_0_antenna_1.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_1 && \
-	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=2 ECO_IN=6_0_antenna_1.odb ECO_OUT=6_0_antenna_2.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_2 && \
-	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=1 ECO_IN=6_0_antenna_2.odb ECO_OUT=6_0_timing_1.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_timing.tcl RUN_LOG_NAME_STEM=6_0_timing_1 && \
-	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=3 ECO_IN=6_0_timing_1.odb ECO_OUT=6_0_antenna_3.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_3 && \
-	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=2 ECO_IN=6_0_antenna_3.odb ECO_OUT=6_0_timing_2.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_timing.tcl RUN_LOG_NAME_STEM=6_0_timing_2 && \
-	  $(TOP) FLOW_VARIANT=eco ECO_ROUND=4 ECO_IN=6_0_timing_2.odb ECO_OUT=6_1_fill.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/occ_top/final_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna_4 && \
+	  $(call eco_round,antenna,1,6_0_eco.odb,6_0_antenna_1.odb) && \
+	  $(call eco_round,antenna,2,6_0_antenna_1.odb,6_0_antenna_2.odb) && \
+	  $(call eco_round,timing,1,6_0_antenna_2.odb,6_0_timing_1.odb) && \
+	  $(call eco_round,antenna,3,6_0_timing_1.odb,6_0_antenna_3.odb) && \
+	  $(call eco_round,timing,2,6_0_antenna_3.odb,6_0_timing_2.odb) && \
+	  $(call eco_round,antenna,4,6_0_timing_2.odb,6_0_antenna_4.odb) && \
+	  cp $(TOP_ECO)/6_0_antenna_4.odb $(TOP_ECO)/6_1_fill.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc || exit 1; \
 	fi
-	[ -e $(TOP_ECO)/6_final.gds ] || $(TOP) FLOW_VARIANT=eco do-6_report do-gds
+	[ -e $(TOP_ECO)/6_final.odb ] || $(TOP) FLOW_VARIANT=eco do-6_report
 	@$(call restart,$(TOP_FINAL)/6_1_fill.odb,flow/occ_top/final_mend.tcl flow/occ_top/clock_mend.txt flow/occ_top/final_antenna.tcl flow/occ_top/strict_antenna.tcl flow/occ_top/strict_antenna_pins.txt flow/occ_top/eco_lib.tcl $(TOP_ECO)/6_final.odb $(TOP_ECO_LAST_DRC))
 	if [ ! -e $(TOP_FINAL)/6_1_fill.odb ]; then \
 	  mkdir -p $(TOP_FINAL) && rm -f $(TOP_FINAL)/6_final.* && \
