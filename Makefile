@@ -164,7 +164,10 @@ TOP_ECO_LAST_DRC = build/occ_top/reports/ihp-sg13g2/occ_top/eco/6_0_antenna_4.dr
 ECO_REROUTE_NETS ?=
 # One antenna or timing round, from the eco variant's $(3) to its $(4), kept
 # and done again only when the round scripts or $(3) change in content, so that
-# a stopped chain resumes at the first round that is missing. The variant's
+# a stopped chain resumes at the first round that is missing. A second timing
+# round (final_timing.tcl with ECO_ROUND=2) after the third antenna round
+# stopped on run top-25 with GRT-0703 in the setup repair's first move; the
+# final mend sizes gates for setup instead. The variant's
 # database after its last round is only reported (6_final.odb); its GDS is not
 # written, since the final mend's variant is the one that is streamed.
 TOP_ECO_ROUND_SCRIPTS = flow/occ_top/final_antenna.tcl flow/occ_top/final_timing.tcl flow/occ_top/eco_lib.tcl
@@ -188,8 +191,7 @@ top: top-base
 	  $(call eco_round,antenna,2,6_0_antenna_1.odb,6_0_antenna_2.odb) && \
 	  $(call eco_round,timing,1,6_0_antenna_2.odb,6_0_timing_1.odb) && \
 	  $(call eco_round,antenna,3,6_0_timing_1.odb,6_0_antenna_3.odb) && \
-	  $(call eco_round,timing,2,6_0_antenna_3.odb,6_0_timing_2.odb) && \
-	  $(call eco_round,antenna,4,6_0_timing_2.odb,6_0_antenna_4.odb) && \
+	  $(call eco_round,antenna,4,6_0_antenna_3.odb,6_0_antenna_4.odb) && \
 	  cp $(TOP_ECO)/6_0_antenna_4.odb $(TOP_ECO)/6_1_fill.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc || exit 1; \

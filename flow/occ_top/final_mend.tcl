@@ -15,6 +15,7 @@
 #  3. Clock: delay cells ahead of the tree buffers that
 #     flow/occ_top/clock_mend.txt names, where a branch of the tree arrives
 #     early enough to break the port registers' skew limit.
+#  4. Setup repair by sizing and pin swaps, then hold repair.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_eco_in.sdc
 source $::env(OCC_FLOW)/lib.tcl
@@ -329,6 +330,13 @@ global_connect
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_final_mend_rc.$corner.spef
+}
+# Setup by sizing gates and swapping pins only: on run top-25 the eco
+# variant's second timing round, whose first move removes a buffer, stopped
+# with GRT-0703 in the incremental global route. A stop here is reported and
+# the mend goes on with the cells sized so far.
+if { [catch { repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap } message] } {
+  puts "final_mend: setup repair stopped: $message"
 }
 repair_timing -hold -hold_margin 0.08
 occ::place_changed $before
