@@ -256,15 +256,16 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - `make-signoff <make-signoff.rst>`__ (SIGNOFF PASS, 28 checks in the clean clone, 29 with
        the lock; the same figures as lane-5 and lane-6)
    * - top-25
-     - b08f226; final ECO from 4c44e09, its rounds from 691790f
+     - b08f226; final ECO from 4c44e09, its rounds from 691790f, chain and final mend 8433e8f
      - top
-     - ``make signoff`` from a clean checkout: routed; final ECO through its first antenna round
-       (-0.30 ns setup, +0.07 ns hold after it, 119 antenna nets), into its second
-     - -1.40 after the route stage (its own extraction as sign-off's)
-     - -168.8 (same)
-     - +0.07 (same)
+     - ``make signoff`` from a clean checkout, resumed: routed, final ECO, four antenna rounds and
+       one timing round, final mend and its antenna round (variant ``eco2``), GDS, views; sign-off
+       SIGNOFF FAIL (28 passed; slack: hold at two port registers of ``host_clk``; record)
+     - +0.059 at sign-off
+     - \-
+     - -0.159 at sign-off (``reg_addr[2]`` into ``u_reg_file.index_seen[2]``, slow corner)
      - 0
-     - 4 shorts with the supply after the route stage, routed again in the final ECO
-     - 27,738 / 499,116 um2 after the route stage
+     - clean (the kit's deck, 3,371 s); antenna 1 of 1
+     - 28,609 / 518,223 um2 as placed; hold buffers 6.16% of cell area
      - `make-signoff <make-signoff.rst>`__ (repeats byte for byte through the clock tree in a
-       second clean clone)
+       second clean clone); ``runs/excerpts/occ_top_25_signoff.txt``

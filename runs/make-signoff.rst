@@ -227,3 +227,119 @@ eco variant's GDS, the final mend and its antenna round, the views, the top's si
 own scripts) had not run. They need more hours than the machine had left for this run, so the
 run is to be resumed with ``make signoff`` in the same clone where its build folder survives,
 or repeated from a clean checkout.
+
+Attempt 3 resumed: the final ECO's rounds to sign-off (commits d1e4802 and 8433e8f)
+====================================================================================
+
+The machine's ``/var/cache`` survived, and the run went on in the same clone on 2026-12-22 from
+07:30 UTC. Commit d1e4802 keeps each antenna and timing round's database and judges it by the
+content of the round scripts and of its input, so that the chain resumed at the second antenna
+round instead of the first; it also writes only the eco variant's report, not its GDS (that
+commit's message says the merge took 40 minutes; its log shows 11 s, so the saving is small). With the clone at
+d1e4802, ``make signoff NUM_CORES=8`` built nothing new for the lane and signed it off again
+beside the top (SIGNOFF PASS, 28 checks, setup +0.055177 ns, hold +0.063644 ns, as before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round (ended, UTC)
+     - antenna nets before, after
+     - reroute
+     - setup, hold with sign-off's extraction (ns)
+   * - antenna 2 (07:59)
+     - 119, 22 (301 diodes in all, 43 buffers at the largest size)
+     - 7,224 violations at first, 0 at the 11th iteration
+     - -0.33, +0.07
+   * - timing 1 (09:19)
+     - \-, 88
+     - repair: 309 buffers and 58 resized cells for slew and load; 19 buffers, 7 resized cells
+       and 21 pin swaps for setup; 8 hold buffers. 25,980 violations at first, 5 left at the
+       cap of 20 iterations
+     - -0.08 (TNS -0.08), +0.07
+   * - antenna 3 (09:25)
+     - 88, 4
+     - the 2 nets of the 5 violations and 119 changed nets; 0 violations
+     - -0.10, +0.07
+   * - timing 2 (09:26)
+     - \-
+     - stopped in the setup repair's first move (3 endpoints, worst -0.102 ns into
+       ``u_load_router.route_addr[0][24]``) with GRT-0703, "No segment was found in the
+       routing that connects to the pin position"
+     - \-
+   * - antenna 4 (10:03)
+     - 4, 1
+     - 0 violations
+     - -0.10, +0.07
+   * - final mend (10:11)
+     - 1 diode on ``load_tag[49]``; 65 gates over 400 um from their input pins: 33 diodes, 36
+       buffers at the largest size; then 6
+     - 3 delay cells ahead of ``clkbuf_2_3_0_host_clk`` (``auto``: its 47 registers from 4.079 to
+       5.939 ns, the other 134 at 5.733 ns); setup: 1 cell resized, 2 pin swaps; hold: 30
+       buffers for 23 endpoints; 1,418 violations at first, 0 at the 4th iteration
+     - +0.05, -0.02
+   * - antenna 5 (10:14)
+     - 6, 0
+     - 0 violations
+     - +0.06, -0.02
+
+The second timing round's stop made ``make signoff`` go on to the sign-off and the scripts with
+no final database, which all failed for that reason. Commit 8433e8f takes the second timing
+round out of the chain (the fourth antenna round reads the third's database) and gives the final
+mend a setup repair that only sizes gates and swaps pins, ahead of its hold repair. With the
+clone at 8433e8f, ``make top top-views`` kept the eco variant's first three rounds (same
+content, same scripts) and ran the rest: the eco2 GDS at 10:16, the three views at 10:17. The
+top's sign-off and the project's scripts were then run by hand as the ``signoff`` target lists
+them, side by side (sign-off at ``-j 8``, the scripts at ``NUM_CORES=6``), not through
+``make signoff``, whose lane sign-off had already passed on this clone.
+
+Sign-off of run top-25
+----------------------
+
+``signoff run signoff/occ_top.toml -j 8`` (11:21 to about 12:20): SIGNOFF FAIL, 28 checks
+passed; failed: slack and record. Setup +0.059 ns; hold -0.159 ns at the slow corner in every
+mode, on ``reg_addr[2]`` into ``u_reg_file.index_seen[2]`` (1 endpoint), and -0.0013 ns at the
+fast corner, on ``reg_wdata[4]`` into ``u_reg_file.data_seen[4]`` (1 endpoint). The port budget
+takes ``host_clk``'s input reference at 5.310 ns; ``index_seen[2]`` is clocked at 5.892 ns, one
+of the registers under ``clkbuf_2_3_0_host_clk`` that the final mend's delay cells made later,
+and its D is driven straight from the input buffer ``input2914``, which the mend's hold repair
+did not mend. The record check fails on that hold slack and on 1,536 excepted endpoints against
+the 1,552 of run top-24. Every other check passed: gatesim 24 of 24 with the testbench's SRAM
+pin checks (which closes the top's gatesim item), crossings 14 of 14, clocks 44 of 44, antenna,
+LVS 11 of 11, the kit's DRC deck clean (3,371 s; density not checked), static IR drop on the six
+taps a rail, mutants. Excerpt: ``runs/excerpts/occ_top_25_signoff.txt``.
+
+The project's own scripts on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-floorplan check-targets``
+     - passed: lane utilization 52.6%, 8 chains, longest hop 174.3 um; top 32 chains, 793 to
+       804 flops (1.37% apart), longest hop 181.7 um; 28,609 top cells as placed, 518,223 um2,
+       hold buffers 1,950 cells, 6.16% of cell area
+   * - ``tests/scan_shift/run.sh`` on both levels
+     - SCAN SHIFT PASS: 8 chains, 810 cycles (lane); 32 chains, 904 cycles (top)
+   * - ``tests/xcheck/run.sh``
+     - XCHECK PASS
+   * - ``tests/flat_timing/run.sh``
+     - failed, 8 of 8: setup +0.055 ns (slow, func and mbist), hold -0.159 ns slow and
+       -0.001 ns fast, the same two port paths as sign-off's; none unannotated. With
+       ``--inject`` it failed on slack in all 8, as it must
+       (``runs/excerpts/occ_top_25_flat_timing.txt``)
+   * - ``tests/antenna_strict/run.sh``
+     - 10 gates between 200 and 220, none above 220
+
+Layout picture of the final top (the flow's ``final_all`` picture of variant eco2):
+``runs/img/occ_top_top25_final.png``.
+
+.. image:: img/occ_top_top25_final.png
+
+What is left
+------------
+
+A hold ECO on eco2: a delay cell on the D pins of ``u_reg_file.index_seen[2]`` and
+``data_seen[4]`` (``insert_buffer -load_pins``), or a hold repair in the final mend that also
+buffers nets driven by input buffers, then one reroute and the sign-off again. Then
+``make signoff`` once more from a clean checkout, end to end.

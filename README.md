@@ -37,11 +37,13 @@ the top repeats byte for byte through the clock tree (two clean clones compared,
 `runs/make-signoff.rst`), but it is a different layout from run top-24's. The hand-made inputs
 of the final ECO and final mend that named objects of run top-24's layout now measure the layout
 instead (commits a6fc0a6 and 4c44e09), and each round of the final ECO routes again the nets
-that the previous stage left with a router violation (commit 691790f). The top that the committed flow builds, run top-25, has
-not yet been signed off: `make signoff` from a clean checkout ran the lane to SIGNOFF PASS (run
-lane-8, the same figures as lane-5 and lane-6) and took the top through detailed routing and its final ECO
-through the first antenna round (setup -0.30 ns, hold +0.07 ns with sign-off's extraction, 119
-antenna nets left for the later rounds), where the record (`runs/make-signoff.rst`) ends.
+that the previous stage left with a router violation (commit 691790f). The top that the committed flow builds, run top-25, is
+not yet signed off: `make signoff` from a clean checkout ran the lane to SIGNOFF PASS (run
+lane-8, the same figures as lane-5 and lane-6), and, resumed at commits d1e4802 and 8433e8f, took
+the top through detailed routing, its final ECO and final mend to GDS and views. Its sign-off
+fails only on hold at two port registers of `host_clk` (-0.159 ns at the slow corner) and on the
+record check; setup +0.059 ns, DRC, LVS, antenna, gatesim and the rest pass
+(`runs/make-signoff.rst`, picture `runs/img/occ_top_top25_final.png`).
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -60,7 +62,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-23, 4928e4b; top-24, ca69759 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; run top-25, the top that the committed flow builds (commit 8433e8f): +0.059 ns setup, hold -0.159 ns at slow and -0.0013 ns at fast on two port registers of `host_clk` (SIGNOFF FAIL on slack, open); flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f (`runs/make-signoff.rst`) |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 sign-off |
@@ -141,8 +143,12 @@ sign-off command does not make):
   capture (`u_reg_core.resend_request` into the first stage of `u_reg_file.u_resend_sync`),
   against +0.055 ns and +0.024 ns on 0.1.3. Neither the flow nor the sign-off command has been run
   on the later revision;
-- `make signoff` (every level from a clean checkout) has not been run end to end, and the top
-  that the committed flow builds (run top-25) has not been signed off; run top-24, which was,
-  cannot be rebuilt from committed files (`runs/make-signoff.rst`);
-- the top's gate-level bench (the sign-off command's gatesim check) has not been run with the
-  SRAM pin checks of commit dafed22 (`runs/mutants.rst`); the lane's has, and passes.
+- the top that the committed flow builds (run top-25, commit 8433e8f) fails sign-off on hold
+  alone: -0.159 ns at the slow corner (`reg_addr[2]` into `u_reg_file.index_seen[2]`) and
+  -0.0013 ns at the fast corner (`reg_wdata[4]` into `u_reg_file.data_seen[4]`); setup +0.059 ns,
+  and its 28 other checks pass, gatesim with the SRAM pin checks of commit dafed22 among them.
+  Flat timing fails on the same two paths; the scan shift, four-state, floorplan, targets and
+  stricter antenna checks pass on it (`runs/make-signoff.rst`);
+- `make signoff` has not run end to end in one go: run top-25 was resumed across commits, and its
+  sign-off and scripts were run by hand as the target lists them; run top-24, which was signed
+  off, cannot be rebuilt from committed files.
