@@ -15,7 +15,10 @@
 #  3. Clock: delay cells ahead of the tree buffers that
 #     flow/occ_top/clock_mend.txt names, where a branch of the tree arrives
 #     early enough to break the port registers' skew limit.
-#  4. Setup repair by sizing and pin swaps, then hold repair.
+#  4. The constraints read again, since the port budgets count from the
+#     mended tree's mean arrival; setup repair by sizing and pin swaps, then
+#     hold repair, then delay cells ahead of register pins that an input port
+#     still misses hold into.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_eco_in.sdc
 source $::env(OCC_FLOW)/lib.tcl
@@ -279,6 +282,56 @@ proc mend_gap { buffer } {
   return [expr { $late - $early }]
 }
 
+# Hold from an input port: a delay cell ahead of each register pin whose hold
+# slack from a port is under the margin after the hold repair, where the pin's
+# setup slack exceeds min_setup (ns), one cell a pin a round, at most rounds
+# rounds. These pins' nets come straight from the ports' input buffers, and on
+# run top-25 repair_timing left the two such misses that sign-off then found.
+proc occ::mend_port_hold { margin min_setup rounds } {
+  set delay_cells 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    # Path ends first, then each pin's setup slack: that query times again
+    # and frees the path ends, and get_property on a freed one stopped
+    # openroad with a segmentation fault
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      if { ![$end is_top_level_port] } {
+        lappend misses [list [get_full_name [get_property $path startpoint]] $end [get_property $path slack]]
+      }
+    }
+    set pins {}
+    foreach miss $misses {
+      lassign $miss start end slack
+      set setup [get_property $end slack_max]
+      set name [get_full_name $end]
+      puts [format "final_mend: port hold %s to %s: hold %.4f ns, setup %s ns" $start $name $slack $setup]
+      if { $setup eq "" || $setup < $min_setup } {
+        puts "final_mend: no delay cell at $name: its setup slack is under $min_setup ns"
+        continue
+      }
+      dict set pins $name $end
+    }
+    if { [dict size $pins] == 0 } {
+      break
+    }
+    dict for { name end } $pins {
+      set iterm [sta::sta_to_db_pin $end]
+      lassign [occ::iterm_position $iterm] x y
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $end -buffer_name port_hold_$delay_cells \
+        -net_name port_hold_${delay_cells}_net
+      set cell [[[$iterm getNet] getFirstOutput] getInst]
+      $cell setLocation [occ::dbu $x] [occ::dbu $y]
+      $cell setPlacementStatus PLACED
+      puts "final_mend: delay cell [$cell getName] ahead of $name"
+      incr delay_cells
+    }
+  }
+  puts "final_mend: $delay_cells delay cells for hold from ports"
+  report_worst_slack -min
+}
+
 set file [open $::env(OCC_FLOW)/occ_top/clock_mend.txt]
 set delays 0
 while { [gets $file line] >= 0 } {
@@ -331,6 +384,20 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_final_mend_rc.$corner.spef
 }
+# The port budgets count from a register clock pin near each clock's mean
+# arrival, which at_mean_arrival (the sign-off command's SDC helper) picks as
+# the constraints are read. The eco variant's constraints name the pins
+# picked on the clock tree database (host_clk: top_chain13_out_lockup13/GATE_N
+# on run top-25's), before the final ECO, the rounds and the delay cells
+# above; sign-off picks again on the final layout. On run top-25 it took
+# host_clk's reference at 5.310 ns at the slow corner, while
+# u_reg_file.index_seen[2] was clocked at 5.892 ns, and found hold at -0.159 ns
+# from reg_addr[2], which the mend's hold repair had not mended. So the
+# constraints are read again here, as the flow does once the tree is built,
+# and the repairs below time the ports as sign-off will.
+set ::clock_tree_built 1
+read_sdc $::env(OCC_SDC)
+set_propagated_clock [all_clocks]
 # Setup by sizing gates and swapping pins only: on run top-25 the eco
 # variant's second timing round, whose first move removes a buffer, stopped
 # with GRT-0703 in the incremental global route. A stop here is reported and
@@ -339,6 +406,7 @@ if { [catch { repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap } me
   puts "final_mend: setup repair stopped: $message"
 }
 repair_timing -hold -hold_margin 0.08
+occ::mend_port_hold 0.08 1.5 3
 occ::place_changed $before
 occ::unroute_changed $before
 set destroyed 0
