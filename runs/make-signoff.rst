@@ -336,10 +336,83 @@ Layout picture of the final top (the flow's ``final_all`` picture of variant eco
 
 .. image:: img/occ_top_top25_final.png
 
-What is left
-------------
+What was left after attempt 3
+-----------------------------
 
 A hold ECO on eco2: a delay cell on the D pins of ``u_reg_file.index_seen[2]`` and
 ``data_seen[4]`` (``insert_buffer -load_pins``), or a hold repair in the final mend that also
 buffers nets driven by input buffers, then one reroute and the sign-off again. Then
 ``make signoff`` once more from a clean checkout, end to end.
+
+Attempt 4: commit bbe270e, then f7457fe, on a new machine
+=========================================================
+
+The next session found a new machine (15 cores, 47 GB) with an empty ``/var/cache``: every
+database of run top-25 was gone. ``make signoff NUM_CORES=6`` was started at 17:46 UTC on
+2026-12-22 in a fresh clone of bbe270e with an empty build folder (log
+``make_signoff.log`` beside that clone, not committed).
+
+Lane
+----
+
+Synthesis to the third timing view from 17:46 to 18:40 (54 minutes, the lane's flow at 8
+threads beside nothing else). All ten files whose SHA-1 attempt 3 recorded (``1_2_yosys.v``,
+``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``, ``6_final.def``, ``6_final.v``,
+``occ_lane.lef`` and the three Liberty views) came out with the same SHA-1: the lane repeats
+byte for byte on this machine. Its sign-off, beside the top's flow at ``-j 6``: SIGNOFF PASS, 28
+checks, the record check 17 of 17, the same figures as run lane-8 (setup +0.055177 ns, hold
++0.063644 ns); the DRC deck took 4,210 s and the mutants check 1,436 s with the top's flow beside
+them. CI's test command passed in a clean clone of bbe270e with an empty HOME in 24 minutes,
+beside the top's flow.
+
+Top
+---
+
+The top's flow (7 threads) ran as in attempt 3, to the figures attempt 3 recorded: 944 hold
+buffers in the post-tree repair, 4.46 m of wire with no overflow at global route, setup
+-0.88 ns with sign-off's extraction after the first detailed route, and the route stage's ECO
+with 173 buffers and 27 resized cells for slew and load, 27 cells resized and 16 pin swaps for
+setup, and 3 hold buffers. SHA-1 of the top's results up to the clock tree, for a later rebuild
+to compare with:
+
+.. code-block:: text
+
+   2f00e6b0514c87bfb2793ad481de50098654f1be  1_2_yosys.v
+   a6adf4ab7b0403925cdb65f26e3e04dddf9eb9b9  3_place.odb
+   4034fb451eeae36dca722b8595a6057518a97e56  4_cts.odb
+   611fe202c725b425517fba3e35f5012feed1d4a9  4_cts.sdc
+
+Port budgets and the final mend's hold
+--------------------------------------
+
+The port budgets count from a register clock pin that ``at_mean_arrival`` (the sign-off
+command's SDC helper) picks, near the clock's mean arrival, when the constraints are read. The
+flow reads them once the tree is built; ``4_cts.sdc`` names
+``top_chain13_out_lockup13/GATE_N`` for all 150 input and output delays on ``host_clk``,
+``u_load_router.route_addr[1][25]$_SDFF_PP0_/CLK`` for 932 on ``core_clk`` and
+``u_tap.state[8]$_DFF_PN0_/CLK`` for 8 on ``tck``. Every later stage, the final ECO's rounds and
+the final mend read the constraints as written then, while sign-off picks its pins again on the
+final layout: on run top-25 it took ``host_clk``'s reference at 5.310 ns and found the
+-0.159 ns hold miss into ``u_reg_file.index_seen[2]``, clocked at 5.892 ns.
+
+A scratch run (``make ... run`` with a probe script on a copy of this attempt's
+``4_cts.odb``, placement parasitics, not a sign-off figure) applied the final mend's clock mend
+(four delay cells ahead of ``clkbuf_2_3_0_host_clk`` there: its 47 registers from 4.753 to
+7.124 ns, the other 134 at 7.121 ns), then read the constraints again. Reading them again moved
+``core_clk``'s reference: the worst port hold on the load and candidate inputs went from
++0.026 ns to -0.0002 ns (``cand_data[55]``). Hold from ``reg_addr[2]`` into
+``index_seen[2]`` read -0.304 ns at the slow corner, and ``repair_timing -hold
+-hold_margin 0.08`` mended it (179 hold buffers for 176 endpoints at that stage, +0.447 ns
+after), so the repair does reach these nets where it times them as sign-off does.
+
+Commit f7457fe changes the final mend accordingly: it reads the constraints again after its
+clock mend, before its setup and hold repairs, and after the hold repair it puts a delay cell
+(``sg13g2_dlygate4sd3_1``, by ``insert_buffer -load_pins``, placed at the pin) ahead of each
+register pin that an input port still misses hold into by the 0.08 ns margin, where the pin's
+setup slack is over 1.5 ns, in up to three rounds. On the same scratch database at a margin of
+0.12 ns it placed 41 such cells in one round, and none were needed in a second. Its first form
+stopped openroad with a segmentation fault in ``get_property`` on a path end that a setup-slack
+query had freed; the path ends are now read before any pin is queried. The clone was moved to
+f7457fe at 19:53, long before the chain reaches the final mend, so the mend of this attempt
+runs with the change.
+

@@ -43,7 +43,14 @@ lane-8, the same figures as lane-5 and lane-6), and, resumed at commits d1e4802 
 the top through detailed routing, its final ECO and final mend to GDS and views. Its sign-off
 fails only on hold at two port registers of `host_clk` (-0.159 ns at the slow corner) and on the
 record check; setup +0.059 ns, DRC, LVS, antenna, gatesim and the rest pass
-(`runs/make-signoff.rst`, picture `runs/img/occ_top_top25_final.png`).
+(`runs/make-signoff.rst`, picture `runs/img/occ_top_top25_final.png`). The final mend now reads the
+constraints again after its clock mend, since the port budgets' reference pins were picked on
+the clock tree database while sign-off picks them on the final layout, and puts delay cells
+ahead of register pins that an input port still misses hold into (commit f7457fe, tried on a
+scratch copy of the clock tree database only). A rebuild from a clean checkout on a new machine
+(attempt 4 in `runs/make-signoff.rst`) repeated the lane byte for byte, with SIGNOFF PASS again,
+and the top to the same figures through detailed routing; it had not reached the final mend when
+this was written.
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -148,7 +155,9 @@ sign-off command does not make):
   -0.0013 ns at the fast corner (`reg_wdata[4]` into `u_reg_file.data_seen[4]`); setup +0.059 ns,
   and its 28 other checks pass, gatesim with the SRAM pin checks of commit dafed22 among them.
   Flat timing fails on the same two paths; the scan shift, four-state, floorplan, targets and
-  stricter antenna checks pass on it (`runs/make-signoff.rst`);
+  stricter antenna checks pass on it (`runs/make-signoff.rst`). The final mend of commit f7457fe
+  answers the cause (constraints read again after the clock mend, delay cells for hold from the
+  ports) but has not yet run on the routed top;
 - `make signoff` has not run end to end in one go: run top-25 was resumed across commits, and its
   sign-off and scripts were run by hand as the target lists them; run top-24, which was signed
   off, cannot be rebuilt from committed files.
