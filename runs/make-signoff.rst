@@ -416,3 +416,15 @@ query had freed; the path ends are now read before any pin is queried. The clone
 f7457fe at 19:53, long before the chain reaches the final mend, so the mend of this attempt
 runs with the change.
 
+Where attempt 4 stands
+----------------------
+
+When this record was last written (22:40 UTC), the route stage's second detailed route (after
+its ECO) was in its 17th iteration with 11 violations, 1 h 45 min after it began, against 58
+minutes for the whole second route in attempt 3; with the lane's sign-off and CI done, the
+machine was nearly idle beside it (load about 1), so the late iterations, which run on few
+threads, set its pace. The final ECO, its antenna and timing rounds, the final mend with commit
+f7457fe's change, the views, the top's sign-off and the project's scripts had not run. By
+attempt 3's times they need about seven hours more, beyond what this session had left, so the
+run goes on in the same clone; a session that finds its build folder can resume it with
+``make signoff`` there, and one that does not must start again from a clean checkout.
