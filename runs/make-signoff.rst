@@ -419,7 +419,7 @@ runs with the change.
 Where attempt 4 stands
 ----------------------
 
-When this record was last written (22:40 UTC), the route stage's second detailed route (after
+When this record was last written (22:35 UTC), the route stage's second detailed route (after
 its ECO) was in its 17th iteration with 11 violations, 1 h 45 min after it began, against 58
 minutes for the whole second route in attempt 3; with the lane's sign-off and CI done, the
 machine was nearly idle beside it (load about 1), so the late iterations, which run on few
