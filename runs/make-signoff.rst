@@ -419,12 +419,22 @@ runs with the change.
 Where attempt 4 stands
 ----------------------
 
-When this record was last written (22:35 UTC), the route stage's second detailed route (after
-its ECO) was in its 17th iteration with 11 violations, 1 h 45 min after it began, against 58
-minutes for the whole second route in attempt 3; with the lane's sign-off and CI done, the
-machine was nearly idle beside it (load about 1), so the late iterations, which run on few
-threads, set its pace. The final ECO, its antenna and timing rounds, the final mend with commit
-f7457fe's change, the views, the top's sign-off and the project's scripts had not run. By
-attempt 3's times they need about seven hours more, beyond what this session had left, so the
-run goes on in the same clone; a session that finds its build folder can resume it with
-``make signoff`` there, and one that does not must start again from a clean checkout.
+The route stage's second detailed route (after its ECO) ended at 22:43 UTC after 2 h 05 min
+and 20 iterations, with 4 violations (4,377 after its first iteration), the four supply shorts
+of attempt 3 at the west column's via stacks. Iterations 7 to 10 ("guides tiles") ran on one
+thread for 58 minutes between them, so more threads would not have shortened it much. The
+session ended at 23:05 during the final ECO, and every process died with it.
+
+The machine and its ``/var/cache`` survived. The next session resumed the run in the same
+clone with ``make signoff NUM_CORES=6`` at 23:36: every stage of both levels up to the top's
+route stage was kept (the two GDS merges were redone, since their rules follow dates), the
+lane's sign-off ran again beside the top, and the final ECO ran from its start. Its figures
+equal attempt 3's: setup -1.40 ns and hold +0.07 ns with sign-off's extraction before it, 264
+antenna nets, 82 buffers and 24 resized cells for slew and load, 18 cells resized and 14 pin
+swaps for setup, 12 hold buffers, and the three nets of the route stage's shorts routed again.
+Its detailed route took 42 minutes (7,404 violations after the first iteration) and left one,
+the short of ``net6950`` with VSS on Metal3 at (254.3, 1,580.0) um that attempt 3's also left.
+The first antenna round began at 00:21 with attempt 3's figures (272 antenna nets; 344 pins,
+204 diodes, 140 buffers at the largest size). The lane's sign-off beside it gave SIGNOFF PASS
+again at 00:47 (28 checks, the DRC deck 4,032 s), with the same two mutant survivors (lane 3
+and 8).
