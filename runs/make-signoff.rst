@@ -438,3 +438,47 @@ The first antenna round began at 00:21 with attempt 3's figures (272 antenna net
 204 diodes, 140 buffers at the largest size). The lane's sign-off beside it gave SIGNOFF PASS
 again at 00:47 (28 checks, the DRC deck 4,032 s), with the same two mutant survivors (lane 3
 and 8).
+
+The final mend tried on the final ECO's database
+------------------------------------------------
+
+With the final ECO's ``6_0_eco.odb`` at hand, a scratch run (a copy of it in a scratch work
+folder, 4 threads) ran ``flow/occ_top/final_mend.tcl`` of commit f7457fe up to its delay cells
+for hold from the ports, to try commit f7457fe's change on a routed database before the chain
+reaches it. It stopped at the first gate that the antenna check marked:
+
+.. code-block:: text
+
+   [ERROR FLW-0043] final_mend: no instance or net for u_load_router.stage_data\[61\]$_DFF_P_/D on _00133_
+
+The antenna report escapes the brackets of such names, and the mend looked the instance up with
+the escapes taken out, but the database keeps them in these names. On run top-25 the mend
+marked one gate, an input buffer with a plain name, so it never met one. The final antenna
+rounds already try both forms. The final mend now tries the name as the report gives it first
+and then without the escapes. Run again with that change, the same scratch run placed a diode
+at each of the 344 marked pins (272 nets; the real mend will see the few that the antenna rounds
+leave) and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result (slow corner, sign-off's extraction for unchanged nets)
+   * - clock mend (``auto``)
+     - 2 delay cells ahead of ``clkbuf_2_3_0_host_clk``: its 47 registers from 4.029 to
+       5.301 ns, the other 134 of ``host_clk`` at 5.312 ns
+   * - constraints read again, setup repair by sizing and pin swaps
+     - -0.278 ns (33 endpoints) to +0.066 ns, 10 cells resized, 7 pin swaps
+   * - hold repair at a 0.08 ns margin
+     - -0.066 ns (23 endpoints) to +0.081 ns, 11 hold buffers
+   * - delay cells for hold from the ports
+     - none needed; worst port hold +0.081 ns (``load_tag[42]``); ``reg_addr[2]`` into
+       ``u_reg_file.index_seen[2]`` +0.113 ns, ``reg_wdata[4]`` into ``data_seen[4]``
+       +0.108 ns
+
+These are placement-level figures for the mend's own cells, before its reroute, on a database
+that has not been through the antenna and timing rounds; they show that the script runs through
+on a routed top and that the two port paths of run top-25's miss are met once the constraints
+are read again. The clone of attempt 4 was moved to the commit with this change while its first
+antenna round ran; the final mend's restart hash covers its script, and the rounds' scripts did
+not change.

@@ -76,8 +76,18 @@ set placed 0
 foreach entry $marked {
   lassign $entry current_pin net_name
   set slash [string last / $current_pin]
-  set inst [$block findInst [string map {\\ {}} [string range $current_pin 0 [expr { $slash - 1 }]]]]
-  set net [$block findNet [string map {\\ {}} $net_name]]
+  # The report escapes brackets, which the database keeps in some names
+  # (u_load_router.stage_data\[61\]$_DFF_P_ on the final ECO's database)
+  # and not in others
+  set inst_name [string range $current_pin 0 [expr { $slash - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    set net [$block findNet [string map {\\ {}} $net_name]]
+  }
   if { $inst eq "NULL" || $net eq "NULL" } {
     utl::error FLW 43 "final_mend: no instance or net for $current_pin on $net_name"
   }
