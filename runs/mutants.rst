@@ -182,6 +182,92 @@ What remains
 All three are resets or enables that the design repeats in its normal operation, so neither the
 ports nor the SRAM pins show them.
 
+The three survivors at the ports
+================================
+
+We then looked for a legal sequence at the ports, SRAM pins included, that shows any of the three
+survivors, and found none, so no bench run was added. The bench already has twelve runs, the most
+that the sign-off command takes, so a new sequence would have had to extend one of them. Two of the
+survivors are now proved to change nothing at the ports, and the third rests on the argument below
+and on simulation. The mutants figures are unchanged.
+
+Each proof in ``tests/mutant_proof`` builds a miter of the modules as written and a renamed copy
+with the survivor's change, drives both with the same inputs, leaves every input free (resets
+included) and starts from zeros. SymbiYosys (``abc pdr``) proves that the assertions hold in every
+cycle. With ``--inject`` the copy gets a change that the ports do show, and both proofs must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - miter
+     - assertion
+     - proof
+     - with the injected change
+   * - top 4, ``buffer_written`` never reset
+     - ``occ_load_input`` and ``occ_load_router``, with flushes, block start and field drop free
+     - ``load_ready`` and every router output equal in every cycle
+     - passes, 488 s
+     - a loaded beat keeps the old mask: fails at step 17
+   * - lane 8, ``top_q`` never reset
+     - two ``occ_lane_field`` and their ``occ_lane_pair``
+     - windows equal while they hold a valid pixel, and the error equal while it is valid
+     - passes, 96 s
+     - the top row restarts from line 1: fails at step 4
+
+Top 4 is harmless because the router reads a buffer's written mask only together with its valid
+bit, and a buffer becomes valid only in the cycle that loads a beat into it, which also clears the
+mask. A reset clears the valid bits, so a mask left over from before it is never read. The router's
+outputs and ``load_ready`` are all that the rest of the top sees of the two modules, so the proof
+covers the top's ports.
+
+Under lane 8, ``top_q`` keeps its old value through a core reset until the next edge of the read
+clock, which loads 001 because the pixel valid is low. That edge is the first of the next block's
+priming, so the old value reaches one window load, 2K cycles before the block's first valid pixel,
+and the error it gives leaves the lane with ``err_valid`` low. The combiner loads a label only
+behind a valid error. In the proof the valid marks are counted on the field clock, while the lane
+counts them on ``core_clk``. They agree because the read clock runs whenever a mark is in flight,
+which the lane's assertion on ``err_valid`` checks in every bench run.
+
+Under lane 3 the read buffer select is not cleared in the first cycle of ``mem_hold``. When MBIST
+is entered while a lane is priming or streaming, the line register that the cut-off read was meant
+for takes one extra word two read clock edges later, during the MBIST run. Every block writes its
+line registers before it reads them: window rows 0 and 1 are primed into lines 0 and 1, row 2 is
+streamed into line 2 during output row 0, and each later row replaces the line that it reuses. No
+valid pixel therefore sees the extra word, and it shows only in the lane's errors while
+``err_valid`` is low. A proof with the lane sequencer, the read clock gate and one field of each
+copy (starts at least BLOCK_PERIOD apart, every other input free, ``mem_hold`` and the MBIST clock
+enable included) ran for 20 minutes with ``abc pdr`` and was still undecided at frame 100, so this
+survivor is not proved.
+
+The sequences that we tried in simulation were MBIST entered at random points of a block and left
+again without a core reset, followed by a new field, and a core reset at random points of a block
+followed by a new field. They ran on a scratch copy of the testbench, three seeds of ten rounds
+each, on the unchanged RTL and on the hand-made copies of lane 3 and lane 8.
+The copies gave the same labels as the unchanged RTL in every round. MBIST came during a read in 12
+rounds, and the reset found ``top_q`` away from line 0 in 23. The first MBIST round of each seed
+went wrong on all three designs alike, because the scratch bench did not reset the TAP before its
+first scan. The hand-made copies of all three survivors also pass all twelve bench runs.
+
+Both levels were run again with ``--only lock,design,bench,coverage,mutants -j 4``, with the same
+RTL and testbench as above. Every check passed (SIGNOFF PARTIAL): the lane caught 28 of 30 and 20 of
+20, with survivors 3 and 8, and the top caught 29 of 30 and 20 of 20 (2 equivalent), with survivor
+4. The proofs above come from ``tests/mutant_proof/run.sh`` and its ``--inject`` run through
+``tests/expect_fail.sh``, which ``make test`` does not run.
+
+.. code-block:: text
+
+   PASS load in 488 s
+   PASS field in 96 s
+   MUTANT PROOF PASS
+
+   FAIL load in 56 s
+     failed assertion load_miter._witness_.check_2199 at load_miter.sv:124.5-124.34 step 17
+   FAIL field in 11 s
+     failed assertion field_miter._witness_.check_2844 at field_miter.sv:72.7-72.50 step 4
+   MUTANT PROOF FAIL
+   expect_fail: 'tests/mutant_proof/run.sh --inject' failed with the verdict expected (exit 1)
+
 Gate-level runs
 ===============
 
