@@ -296,6 +296,8 @@ test-scripts: test-top
 	  python3 tests/antenna_strict/ratios.py tests/cases/antenna_strict_over.lyrdb 200 220
 	tests/expect_fail.sh '^expect_fail: no line matches' -- tests/expect_fail.sh '^never printed' -- false
 	tests/tap_trst/run.sh
+	tests/mutant_proof/run.sh
+	tests/expect_fail.sh '^FAIL load ' '^FAIL field ' '^MUTANT PROOF FAIL$$' -- tests/mutant_proof/run.sh --inject
 
 # Sign-off of every level from a clean checkout: both levels to GDS with the lane's
 # views, the sign-off command on each level, and the project's own scripts on the

@@ -253,7 +253,7 @@ Both levels were run again with ``--only lock,design,bench,coverage,mutants -j 4
 RTL and testbench as above. Every check passed (SIGNOFF PARTIAL): the lane caught 28 of 30 and 20 of
 20, with survivors 3 and 8, and the top caught 29 of 30 and 20 of 20 (2 equivalent), with survivor
 4. The proofs above come from ``tests/mutant_proof/run.sh`` and its ``--inject`` run through
-``tests/expect_fail.sh``, which ``make test`` does not run.
+``tests/expect_fail.sh``, both of which ``make test`` runs.
 
 .. code-block:: text
 
