@@ -248,6 +248,10 @@ The copies gave the same labels as the unchanged RTL in every round. MBIST came 
 rounds, and the reset found ``top_q`` away from line 0 in 23. The first MBIST round of each seed
 went wrong on all three designs alike, because the scratch bench did not reset the TAP before its
 first scan. The hand-made copies of all three survivors also pass all twelve bench runs.
+Neither sequence is in the committed testbench: none of its twelve runs enters MBIST in the
+middle of a block and goes on without a core reset, or places a core reset in a block's priming
+on purpose. That is a gap in the bench, listed here, and the natural place for both is the
+``mbist`` and ``core_reset`` runs.
 
 Both levels were run again with ``--only lock,design,bench,coverage,mutants -j 4``, with the same
 RTL and testbench as above. Every check passed (SIGNOFF PARTIAL): the lane caught 28 of 30 and 20 of
