@@ -826,6 +826,7 @@ module occ_tb;
   int starts_since_reset = 0;
   int fields_since_reset = 0;
   bit verbose = 1'b1;
+  longint cut_cycle = -1;
 
   function automatic void expect_block(int id);
     expect_q.push_back(id);
@@ -967,9 +968,10 @@ module occ_tb;
         end
       end
     end else if (active >= 0) begin
-      if (labels_cut)
+      if (labels_cut) begin
         note($sformatf("block %0d cut at pixel %0d", active, active_pixel));
-      else
+        cut_cycle = cycle;
+      end else
         fail($sformatf("block %0d: label_valid low at pixel %0d", active, active_pixel));
       active = -1;
     end
@@ -977,6 +979,13 @@ module occ_tb;
 
   // Reset and MBIST quiet checks
   bit mbist_quiet = 1'b0;
+
+  // Last cycle with load_ready high, which dates an MBIST entry while the loads flow
+  longint ready_high_cycle = -1;
+
+  always @(posedge core_clk)
+    if (load_ready)
+      ready_high_cycle = cycle;
 
   always @(posedge core_clk) begin
     if (!core_rst_n && powered_up) begin
@@ -1667,6 +1676,62 @@ module occ_tb;
     return first;
   endfunction
 
+  // A field of four blocks that is interrupted in its third block. Blocks 0 and 1 are expected. Block 3's
+  // fifth beat is marked: the input stage holds two beats while the fill halves are full, so that beat
+  // is taken only after block 2 has started.
+  function automatic int send_cut_field(int field, int list, int mark);
+    int first;
+    int id;
+    int start;
+    first = -1;
+    for (int j = 0; j < 4; j++) begin
+      id = new_block(field, j, list);
+      if (first < 0)
+        first = id;
+      start = send_block(id);
+      if (j == 3)
+        load_q[start + 4].mark = mark;
+      if (j < 2)
+        expect_block(id);
+    end
+    return first;
+  endfunction
+
+  // Block id + 1 starts a period after block id once its loads are in, and reads window rows 0 and 1 in
+  // the 2K cycles after its start
+  function automatic bit in_priming(int id, longint start, int mark, longint at, string what);
+    if (blk_done[id + 1] < 0 || blk_done[id + 1] + BEAT_TO_START > start || mark_cycle[mark] < 0 ||
+        mark_cycle[mark] > at || at > start + 2 * K) begin
+      fail($sformatf("%s in cycle %0d missed the priming of block %0d (start %0d, last beat %0d, marked beat %0d)",
+                     what, at, id + 1, start, blk_done[id + 1], mark_cycle[mark]));
+      return 1'b0;
+    end
+    note($sformatf("%s in cycle %0d, %0d cycles into the priming of block %0d", what, at, at - start, id + 1));
+    return 1'b1;
+  endfunction
+
+  // MBIST enable set by a DR scan aimed at a core cycle. The scan starts at the falling tck edge after
+  // the rising edge that we wait for, reaches Update-DR six tck cycles later, and the enable then
+  // crosses into the core, about 80 core cycles in all. The entry is dated by load_ready, which falls
+  // when the core takes the enable, so loads must be flowing.
+  localparam int ENTRY_LAG = 80;
+
+  task automatic mbist_enter_at(input longint target, output longint entry);
+    logic [127:0] dout;
+    tap_ir(IR_MBIST_CTRL);
+    while (cycle + ENTRY_LAG < target)
+      @(posedge tck);
+    tap_dr(2, {126'h0, 2'b01}, dout);
+    if (dout[1:0] != 2'b00)
+      fail($sformatf("MBIST_CTRL captured %b before enable, expected 00", dout[1:0]));
+    wait_cycles(40);
+    entry = ready_high_cycle + 1;
+    if (entry <= tap_update_cycle || entry > tap_update_cycle + 30)
+      fail($sformatf("load_ready low from cycle %0d after MBIST_CTRL Update-DR in cycle %0d", entry,
+                     tap_update_cycle));
+    mbist_quiet = 1'b1;
+  endtask
+
   //--------------------------------------------------------------------------------------------------
   // Runs
 
@@ -1982,6 +2047,10 @@ module occ_tb;
     int f4;
     int l5;
     int f5;
+    int l6;
+    int l7;
+    int l8;
+    int f6;
     int junk;
     int start;
     commit(750, 1100, 1300);
@@ -2044,6 +2113,26 @@ module occ_tb;
     f5 = send_field(1, 2, l5);
     settle(20000);
     expect_status(0, 0, 0, 0, 1'b1);
+
+    // Reset in the priming of a block, with the next block loading and the next field's list half sent
+    l6 = new_list(2);
+    l7 = new_list(3);
+    l8 = new_list(3);
+    send_list(l6);
+    f6 = send_cut_field(2, l6, 2);
+    wait_started(f6 + 1, 20000);
+    start = blk_start[f6 + 1] + BLOCK_PERIOD;
+    while (cycle < start - 400)
+      @(posedge core_clk);
+    send_list(l7);
+    send_list(l8);
+    while (cycle < start + 12)
+      @(posedge core_clk);
+    void'(in_priming(f6 + 1, start, 2, cycle, "core reset"));
+    core_reset_pulse(4);
+    void'(send_field(3, 2, l8));
+    settle(20000);
+    expect_status(0, 0, 0, 0, 1'b1);
   endtask
 
   task automatic test_host_reset();
@@ -2081,9 +2170,17 @@ module occ_tb;
   task automatic test_mbist();
     int l0;
     int l1;
+    int l2;
+    int l3;
+    int l4;
+    int l5;
+    int l6;
+    int l7;
     int first;
     int junk;
     longint release_cycle;
+    longint start;
+    longint entry;
     logic [1:0] captured;
     logic [64:0] status;
 
@@ -2180,6 +2277,64 @@ module occ_tb;
     @(negedge core_clk);
     test_mode = 1'b0;
     occ_sram_check::enabled = 1'b1;
+
+    // MBIST entered while the lanes prime a block, a full run, and exit without a core reset. The next
+    // field's list is cut by the entry, and the thresholds and STATUS counts must survive.
+    commit(600, 1500, 700);
+    wait_cycles(2 * THRESHOLD_LAG);
+    l2 = new_list(2);
+    l3 = new_list(3);
+    l4 = new_list(3);
+    send_list(l2);
+    first = send_cut_field(2, l2, 2);
+    wait_started(first + 1, 20000);
+    start = blk_start[first + 1] + BLOCK_PERIOD;
+    while (cycle < start - 400)
+      @(posedge core_clk);
+    send_list(l3);
+    send_list(l4);
+    mbist_enter_at(start + 8, entry);
+    if (in_priming(first + 1, start, 2, entry, "MBIST entry"))
+      starts_since_reset++;
+    mbist_start("run entered in the priming");
+    mbist_exit();
+    void'(send_field(3, 2, l4));
+    settle(10000);
+    expect_status(0, 0, 0, 0, 1'b1);
+
+    // MBIST entered in the middle of a block's rows and left again at once, with the next field's
+    // list complete
+    l5 = new_list(0);
+    l6 = new_list(1);
+    l7 = new_list(1);
+    send_list(l5);
+    first = send_field(0, 3, l5, 1'b0);
+    expect_block(first);
+    expect_block(first + 1);
+    cand_wait_start(first);
+    send_list(l6);
+    wait_started(first + 1, 20000);
+    start = blk_start[first + 1];
+    labels_cut = 1'b1;
+    cut_cycle = -1;
+    mbist_enter_at(start + 2 * K + 200, entry);
+    if (entry <= start + 2 * K || entry > start + 2 * K + PIXELS)
+      fail($sformatf("MBIST entry in cycle %0d, outside the rows of block %0d (start %0d)", entry, first + 1, start));
+    else
+      note($sformatf("MBIST entry in cycle %0d, in output row %0d of block %0d", entry, (entry - start - 2 * K) / W,
+                     first + 1));
+    if (cut_cycle < entry || cut_cycle > entry + 16)
+      fail($sformatf("labels of block %0d cut in cycle %0d, MBIST entered in cycle %0d", first + 1, cut_cycle, entry));
+    mbist_control(1'b0, 1'b0, captured);
+    if (captured != 2'b01)
+      fail($sformatf("MBIST_CTRL captured %b while enabled, expected 01", captured));
+    mbist_quiet = 1'b0;
+    wait_ready(400, "after MBIST without a run");
+    labels_cut = 1'b0;
+    send_list(l7);
+    void'(send_field(1, 2, l7));
+    settle(10000);
+    expect_status(0, 0, 0, 0, 1'b1);
   endtask
 
   task automatic test_tap_reset();
