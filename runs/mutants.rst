@@ -240,18 +240,13 @@ copy (starts at least BLOCK_PERIOD apart, every other input free, ``mem_hold`` a
 enable included) ran for 20 minutes with ``abc pdr`` and was still undecided at frame 100, so this
 survivor is not proved.
 
-The sequences that we tried in simulation were MBIST entered at random points of a block and left
-again without a core reset, followed by a new field, and a core reset at random points of a block
-followed by a new field. They ran on a scratch copy of the testbench, three seeds of ten rounds
-each, on the unchanged RTL and on the hand-made copies of lane 3 and lane 8.
-The copies gave the same labels as the unchanged RTL in every round. MBIST came during a read in 12
-rounds, and the reset found ``top_q`` away from line 0 in 23. The first MBIST round of each seed
-went wrong on all three designs alike, because the scratch bench did not reset the TAP before its
-first scan. The hand-made copies of all three survivors also pass all twelve bench runs.
-Neither sequence is in the committed testbench: none of its twelve runs enters MBIST in the
-middle of a block and goes on without a core reset, or places a core reset in a block's priming
-on purpose. That is a gap in the bench, listed here, and the natural place for both is the
-``mbist`` and ``core_reset`` runs.
+We first tried two sequences on a scratch copy of the testbench: MBIST entered at random points of
+a block and left again without a core reset, and a core reset at random points of a block, each
+followed by a new field, three seeds of ten rounds each. MBIST came during a read in 12 rounds, and
+the reset found ``top_q`` away from line 0 in 23, yet the hand-made copies of lane 3 and lane 8 gave
+the same labels as the unchanged RTL in every round. The copies of all three survivors also pass
+all twelve bench runs. Both sequences are now at the end of the ``mbist`` and ``core_reset`` runs,
+at points that the testbench places on purpose (see "Interrupted blocks" below).
 
 Both levels were run again with ``--only lock,design,bench,coverage,mutants -j 4``, with the same
 RTL and testbench as above. Every check passed (SIGNOFF PARTIAL): the lane caught 28 of 30 and 20 of
@@ -271,6 +266,126 @@ RTL and testbench as above. Every check passed (SIGNOFF PARTIAL): the lane caugh
      failed assertion field_miter._witness_.check_2844 at field_miter.sv:72.7-72.50 step 4
    MUTANT PROOF FAIL
    expect_fail: 'tests/mutant_proof/run.sh --inject' failed with the verdict expected (exit 1)
+
+Interrupted blocks
+==================
+
+The ``mbist`` and ``core_reset`` runs now end with three interruptions of a running field, each
+followed by a new field whose labels are checked against the model as usual. MBIST is left again
+without a core reset. The sequences come after everything that the two runs did before, so the
+earlier parts and the bench figures are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - interruption
+     - where
+   * - ``mbist``
+     - MBIST enabled, a full March C- run, then start and enable low
+     - 13 cycles into the priming of the third block of a four-block field, with the fourth block
+       loading and the next field's list cut after about 410 of its 510 entries
+   * - ``mbist``
+     - MBIST enabled and disabled again, with no run
+     - output row 6 of the second block of a three-block field, with the next field's list complete
+   * - ``core_reset``
+     - ``core_rst_n`` low for four cycles
+     - 12 cycles into the priming of the third block of a four-block field, with the fourth block
+       loading and the next field's list cut after about 410 entries
+
+The ports show a block's start only with its first label, 35 cycles later, so the testbench places
+each point from the previous block's start plus BLOCK_PERIOD and then checks at the ports that it
+was hit. The interrupted block's loads must be complete by its start, and the fifth beat of the
+block after it must have been taken, which the input stage allows only once the halves have
+swapped. An MBIST entry is dated by the fall of ``load_ready``. It comes 80 to 90 core cycles after
+the rising ``tck`` edge from which the MBIST_CTRL scan begins, so the testbench waits for the edge
+that puts it where it is wanted. A point outside the priming fails the run, and so does an entry
+in the rows after which ``label_valid`` does not fall within 16 cycles.
+
+After each interruption the rest of the old field's loads and list is offered again and must be
+discarded, without a STATUS flag. The new field begins with a new list and a field-start beat.
+Every label and every block start of the new field is checked against the model, with the
+thresholds committed before the interruption, which MBIST keeps and which the core asks for again
+after its reset. STATUS must then show no flag. Its counts must run on through MBIST, with the block
+cut in its priming counted as started, and start again from zero at the core reset. While MBIST is
+on no label may leave, and the block cut in its rows must have labelled every pixel up to the cut
+correctly.
+
+All twelve runs pass on the unchanged RTL, also with random initial values
+(``+verilator+rand+reset+2``, seeds 1 to 3). The ``mbist`` run now simulates 402 us instead of
+264 us and the ``core_reset`` run 127 us instead of 89 us. The bench check's simulation time for the
+twelve runs went from 5.5 s to 5.8 s at the lane (5.9 s at the top).
+
+Each new sequence was seen to fail on a copy of the RTL outside the repository with a state that
+MBIST or the core reset fails to restore, built with Verilator as the bench check builds it. The
+errors come only from the appended sequences, and the other eleven runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run that fails
+     - first line
+   * - occ_lane_sequencer.sv, ``mem_hold`` no longer clears the read index ``index_q``
+     - ``mbist``
+     - ``[40282] ERROR: block 10: first label in cycle 40282, expected 40293 (beat; last beat 40255, previous start 31577)``
+   * - occ_cand_store.sv, the MBIST flush no longer returns both lists to EMPTY
+     - ``mbist``
+     - ``[42169] ERROR: STATUS list_short 1, expected 0``
+   * - occ_lane_sequencer.sv, ``prime_q`` never reset
+     - ``core_reset``
+     - ``[11887] ERROR: block 18 labelled from cycle 11887 before its last beat was accepted``
+
+With the read index kept, the first block after MBIST primes from the index where the cut block
+stopped, so its labels start 11 cycles early and are wrong. With the list states kept, the first
+round shows only in the flag, because the new list's ``cand_first`` restarts the list that was
+still filling. The second round then labels the new field with the old complete list
+(``[44557] ERROR: block 15 (first of field 1) started in cycle 44522 without its complete list``).
+With ``prime_q`` kept through the reset, the lanes go on priming after it, from word 0, and stream a
+block that never started, whose labels arrive ahead of the new field's.
+
+Both levels were then run with ``--only lock,design,bench,coverage,mutants -j 4``, and every check
+passed (SIGNOFF PARTIAL). Coverage and the mutants check are as they were before the change. Lane 3
+and lane 8 also survive the new sequences, which are the cases that their arguments cover, as those
+arguments predict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - lines
+     - branches
+     - all modules
+     - control
+     - survivors
+   * - ``occ_lane``
+     - 15 of 15
+     - 100% (346 of 346)
+     - 100% (125 of 125)
+     - 28 of 30
+     - 20 of 20
+     - 3, 8
+   * - ``occ_top``
+     - 17 of 17
+     - 99.7% (922 of 925)
+     - 98.8% (401 of 406)
+     - 29 of 30
+     - 20 of 20 (2 equivalent)
+     - 4
+
+.. code-block:: text
+
+   occ_lane  figures: bench_mpixels_per_s=109.24 bench_cycles=6724 bench_mbist_cycles=7073
+   occ_lane  SIGNOFF PARTIAL occ_lane (not signed off): 4 passed; not applicable: lock; not run: gatesim, ...
+   occ_top   figures: bench_mpixels_per_s=109.24 bench_cycles=6724 bench_mbist_cycles=7073
+   occ_top   SIGNOFF PARTIAL occ_top (not signed off): 4 passed; not applicable: lock; not run: gatesim, ...
+
+The figures come from the ``workload`` run (cycles and throughput) and the ``tap_reset`` run (MBIST
+cycles), and neither the ``mbist`` nor the ``core_reset`` run prints a FIGURE line. The lane's
+``bench_cycles`` of 6692 in ``runs/signoff.csv`` is from run lane-5, before the testbench got its
+second power-up reset. Since then the testbench has given 6724 at both levels, before this change
+as well. Gate-level runs of the extended testbench have not been made.
 
 Gate-level runs
 ===============
