@@ -83,7 +83,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.71% on VSS, 0.62% on VDD (8.5 and 7.4 mV), fed at the six TopMetal2 taps per rail | lane-5; top-24 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 6.14% (1,947 cells) | lane-5, top-24, `scripts/check_targets.tcl` |
 | DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (3145 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 6 gates between 200 and 220 and none above 220 | lane-5; top-24 |
-| mutants, coverage | bars of the sign-off command | pass at both levels: lane 28/30 and 20/20, top 29/30 and 20/20, with the SRAM pin checks and the threshold blocks of the bench (before them: lane 27/30 and 17/20, top 26/30 and 19/20); lane 100% of lines and branches, top 99.7% of lines and 98.8% of branches; of the three survivors, top 4 and lane 8 are proved to change no output at the ports (`tests/mutant_proof`), and lane 3 is argued only, its proof undecided after 20 minutes | `runs/mutants.rst`: bench of commit dafed22, RTL 011a026; proofs of commit 3344956 |
+| mutants, coverage | bars of the sign-off command | pass at both levels: lane 28/30 and 20/20, top 29/30 and 20/20, with the SRAM pin checks and the threshold blocks of the bench (before them: lane 27/30 and 17/20, top 26/30 and 19/20); lane 100% of lines and branches, top 99.7% of lines and 98.8% of branches; of the three survivors, top 4 and lane 8 are proved to change no output at the ports (`tests/mutant_proof`), and lane 3 is argued only, its proof undecided after 20 minutes | `runs/mutants.rst`: bench of commit dafed22, RTL 011a026; proofs of commit 3344956; the same figures with the interrupted-block sequences of commit c8c2e78 (`--only` run, gate level on the lane only) |
 
 ## Building and testing
 
