@@ -385,7 +385,9 @@ The figures come from the ``workload`` run (cycles and throughput) and the ``tap
 cycles), and neither the ``mbist`` nor the ``core_reset`` run prints a FIGURE line. The lane's
 ``bench_cycles`` of 6692 in ``runs/signoff.csv`` is from run lane-5, before the testbench got its
 second power-up reset. Since then the testbench has given 6724 at both levels, before this change
-as well. Gate-level runs of the extended testbench have not been made.
+as well. On the lane's final netlist (run lane-8, attempt 4 of ``runs/make-signoff.rst``) the
+sign-off command's gatesim check passed with the extended testbench, 24 of 24 items in 280 s
+(``--only gatesim -j 4``, commit c8c2e78). The top's gatesim has not been run with it.
 
 Gate-level runs
 ===============
