@@ -435,9 +435,48 @@ swaps for setup, 12 hold buffers, and the three nets of the route stage's shorts
 Its detailed route took 42 minutes (7,404 violations after the first iteration) and left one,
 the short of ``net6950`` with VSS on Metal3 at (254.3, 1,580.0) um that attempt 3's also left.
 The first antenna round began at 00:21 with attempt 3's figures (272 antenna nets; 344 pins,
-204 diodes, 140 buffers at the largest size). The lane's sign-off beside it gave SIGNOFF PASS
-again at 00:47 (28 checks, the DRC deck 4,032 s), with the same two mutant survivors (lane 3
-and 8).
+204 diodes, 140 buffers at the largest size) and ended at 03:30, after 3 h 09 min, again with
+attempt 3's figures: 7,849 violations after the first iteration, 7 left at the cap of 20
+iterations, 119 antenna nets left, setup -0.30 ns and hold +0.07 ns with sign-off's extraction.
+The second round then removed the wires of the same three nets (``clknet_3_6_2_tck``,
+``net4785``, ``spine_buffer_116_net``) and repaired the same 140 pins (301 diodes in all, 43
+buffers at the largest size); its first iteration left 7,224 violations, as in attempt 3.
+The second round ended at 04:42, after 1 h 12 min, with attempt 3's figures: no violation
+left at the 11th iteration, 22 antenna nets, setup -0.33 ns and hold +0.07 ns. The timing round
+began at 04:42 with setup -0.33 ns (TNS -1.87 ns) and hold +0.07 ns, as in attempt 3.
+
+The lane's sign-off beside the final ECO gave SIGNOFF PASS again at 00:47 (28 checks, the DRC
+deck 4,032 s), with the same two mutant survivors (lane 3 and 8).
+
+.. list-table:: Top stages of attempt 4 against attempt 3 (elapsed)
+   :header-rows: 1
+
+   * - stage
+     - attempt 3
+     - attempt 4
+   * - route stage, second detailed route
+     - 58 min
+     - 2 h 05 min
+   * - final ECO, detailed route
+     - 22 min
+     - 42 min
+   * - antenna round 1
+     - 1 h 46 min
+     - 3 h 09 min
+   * - antenna round 2
+     - about 30 min (resumed at its start)
+     - 1 h 12 min
+
+Every figure that both attempts logged is the same, so the chain repeats at its pinned thread
+counts on this machine too, at about 1.8 times attempt 3's time. By that ratio the timing round
+needs about 2 h 25 min, the third and fourth antenna rounds about 1 h 20 min, the final mend with
+its antenna round, GDS and views about 30 min, and the top's sign-off about 1 h 45 min: some
+6 hours from 04:42, beyond what this session had left. The run goes on in the same clone (now at
+commit f4c4f86, whose final mend it will run). A session that finds its build folder resumes it
+with ``make signoff NUM_CORES=6`` there, from the last round that finished; the round that a
+session's end cuts off starts again. Note that the clone's testbench is that of f4c4f86, without
+the interrupted-block sequences of commit c8c2e78 (``runs/mutants.rst``), unless the clone is
+moved on before the top's sign-off.
 
 The final mend tried on the final ECO's database
 ------------------------------------------------

@@ -46,11 +46,14 @@ record check; setup +0.059 ns, DRC, LVS, antenna, gatesim and the rest pass
 (`runs/make-signoff.rst`, picture `runs/img/occ_top_top25_final.png`). The final mend now reads the
 constraints again after its clock mend, since the port budgets' reference pins were picked on
 the clock tree database while sign-off picks them on the final layout, and puts delay cells
-ahead of register pins that an input port still misses hold into (commit f7457fe, tried on a
-scratch copy of the clock tree database only). A rebuild from a clean checkout on a new machine
-(attempt 4 in `runs/make-signoff.rst`) repeated the lane byte for byte, with SIGNOFF PASS again,
-and the top to the same figures through detailed routing; it had not reached the final mend when
-this was written.
+ahead of register pins that an input port still misses hold into (commit f7457fe). Tried on a
+scratch copy of the final ECO's routed database, it stopped on an antenna report's escaped
+instance name, which commit f4c4f86 mends; it then met hold from every port by +0.081 ns, with
+both of run top-25's port paths at +0.11 ns (placement-level figures before its reroute). A
+rebuild from a clean checkout on a new machine (attempt 4 in `runs/make-signoff.rst`) repeated
+the lane byte for byte, with SIGNOFF PASS twice, and the top to attempt 3's figures through its
+final ECO and first two antenna rounds; this machine takes about 1.8 times attempt 3's time, and
+the run had not reached the final mend when this was written.
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -158,7 +161,11 @@ sign-off command does not make):
   Flat timing fails on the same two paths; the scan shift, four-state, floorplan, targets and
   stricter antenna checks pass on it (`runs/make-signoff.rst`). The final mend of commit f7457fe
   answers the cause (constraints read again after the clock mend, delay cells for hold from the
-  ports) but has not yet run on the routed top;
+  ports). With commit f4c4f86's fix it ran on a scratch copy of the final ECO's routed database
+  and met hold from every port by +0.081 ns before its reroute, but no top has yet been routed
+  and signed off through it;
 - `make signoff` has not run end to end in one go: run top-25 was resumed across commits, and its
-  sign-off and scripts were run by hand as the target lists them; run top-24, which was signed
-  off, cannot be rebuilt from committed files.
+  sign-off and scripts were run by hand as the target lists them; attempt 4 is resumed in the
+  same clone across sessions and had reached the final ECO's timing round when this was written;
+  run top-24, which was signed off, cannot be rebuilt from committed files;
+- of the three mutant survivors, lane 3 is argued but not proved (`runs/mutants.rst`).
