@@ -12,7 +12,8 @@ export OCC_ROOT = $(CURDIR)
 LANE_CORES ?= 8
 TOP_CORES ?= 7
 MEND_CORES ?= 8
-ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(1)
+# -j1: the flow's own steps run one at a time even under a parallel make (make test)
+ORFS_AT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(1)
 LANE = $(call ORFS_AT,$(LANE_CORES)) DESIGN_CONFIG=$(CURDIR)/flow/occ_lane/config.mk WORK_HOME=$(CURDIR)/build/occ_lane
 # The stock antenna rounds after detailed routing are off for the top:
 # they left shorts beside their diodes in the staging fences that the
@@ -263,18 +264,30 @@ clean-top:
 # levels, the lane through global placement with its early sign-off and floorplan
 # check, the top's early sign-off on its netlist, and the project's own scripts.
 # Each own check is also run once on a bad input, where it must fail.
-.PHONY: test test-function test-lane test-top test-scripts
+# make test runs its five parts side by side (TEST_JOBS of them at once, each part's
+# output printed together when it ends): the function checks of the sign-off command,
+# the lane's placement with its early sign-off, the top's synthesis with its early
+# sign-off and then the scripts that read both, the benches of the own scripts, and the
+# mutant proofs. The sign-off command then gets TEST_SIGNOFF_JOBS threads, so that with
+# the lane flow's 8 and the single-threaded benches and proofs the machine's cores are
+# not oversubscribed.
+.PHONY: test test-parts test-function test-lane test-top test-scripts test-benches test-proofs
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 TEST_OUT = build/test
+TEST_JOBS ?= 5
+TEST_SIGNOFF_JOBS ?= 6
 
-test: test-function test-lane test-top test-scripts
+test:
+	$(MAKE) -j$(TEST_JOBS) --output-sync=target test-parts
+
+test-parts: test-function test-lane test-top test-scripts test-benches test-proofs
 
 test-function:
-	signoff run signoff/occ_top.toml --only $(SIGNOFF_FUNCTION) --out $(TEST_OUT)/occ_top -j $(NUM_CORES)
-	signoff run signoff/occ_lane.toml --only $(SIGNOFF_FUNCTION) --out $(TEST_OUT)/occ_lane -j $(NUM_CORES)
+	signoff run signoff/occ_top.toml --only $(SIGNOFF_FUNCTION) --out $(TEST_OUT)/occ_top -j $(TEST_SIGNOFF_JOBS)
+	signoff run signoff/occ_lane.toml --only $(SIGNOFF_FUNCTION) --out $(TEST_OUT)/occ_lane -j $(TEST_SIGNOFF_JOBS)
 
 test-lane: lane-place
-	signoff run signoff/occ_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(TEST_OUT)/occ_lane.early -j $(NUM_CORES)
+	signoff run signoff/occ_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(TEST_OUT)/occ_lane.early -j $(TEST_SIGNOFF_JOBS)
 	$(MAKE) check-floorplan-lane check-floorplan-fails
 
 # The top is synthesized against views of the placed lane, which CI builds itself
@@ -282,20 +295,26 @@ test-top: lane-place
 	$(LANE) place
 	[ -e $(LANE_RESULTS)/occ_lane.lef ] || $(MAKE) lane-abstract ABSTRACT_SOURCE=3_place
 	$(MAKE) top-synth
-	signoff run signoff/occ_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TEST_OUT)/occ_top.early -j $(NUM_CORES)
+	signoff run signoff/occ_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TEST_OUT)/occ_top.early -j $(TEST_SIGNOFF_JOBS)
 
+# The scan shift reads the lane's detailed placement, which test-top's first line makes
 test-scripts: test-top
-	tests/mbist_fault/run.sh
-	tests/expect_fail.sh '^FAIL wrong_address' 'MISMATCH' -- tests/mbist_fault/run.sh --wrong-address
-	tests/xcheck/run.sh
-	tests/expect_fail.sh '^UNKNOWN reg_ack' '^XCHECK FAIL' -- tests/xcheck/run.sh --inject
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb
 	tests/expect_fail.sh '^MISMATCH chain 7 ' '^SCAN SHIFT FAIL: 1 mismatches' -- \
 	  tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/3_place.odb --inject
+
+# The scripts that read only the RTL or a case of their own
+test-benches:
+	tests/xcheck/run.sh
+	tests/expect_fail.sh '^UNKNOWN reg_ack' '^XCHECK FAIL' -- tests/xcheck/run.sh --inject
+	tests/mbist_fault/run.sh
+	tests/expect_fail.sh '^FAIL wrong_address' 'MISMATCH' -- tests/mbist_fault/run.sh --wrong-address
 	tests/expect_fail.sh '^ +ratio +391\.5 ' ', 1 above 220$$' -- \
 	  python3 tests/antenna_strict/ratios.py tests/cases/antenna_strict_over.lyrdb 200 220
 	tests/expect_fail.sh '^expect_fail: no line matches' -- tests/expect_fail.sh '^never printed' -- false
 	tests/tap_trst/run.sh
+
+test-proofs:
 	tests/mutant_proof/run.sh
 	tests/expect_fail.sh '^FAIL load ' '^FAIL field ' '^MUTANT PROOF FAIL$$' -- tests/mutant_proof/run.sh --inject
 

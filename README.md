@@ -110,7 +110,9 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 `make test` runs the bench, coverage and mutants at both levels, the lane through global
 placement with its early sign-off and the floorplan check, the top's early sign-off on its
 netlist, and the project's own scripts, each of which is also run once on a bad input where it
-must fail. Those runs go through `tests/expect_fail.sh`, which passes only when the script exits
+must fail. It runs these as five parts side by side (`make -j5`, each part's output printed
+together when the part ends; `TEST_JOBS` and `TEST_SIGNOFF_JOBS` set the parts and the sign-off
+command's threads). Those runs go through `tests/expect_fail.sh`, which passes only when the script exits
 non-zero and prints its own verdict on that input (for example `SCAN SHIFT FAIL: 1 mismatches`
 after a `MISMATCH` on the chain whose expected bit was flipped): a compile error, a missing tool
 or a crash prints no verdict and fails the run, where a bare negation would have counted it as
