@@ -478,6 +478,38 @@ session's end cuts off starts again. Note that the clone's testbench is that of 
 the interrupted-block sequences of commit c8c2e78 (``runs/mutants.rst``), unless the clone is
 moved on before the top's sign-off.
 
+Attempt 4 resumed on 2026-12-23
+-------------------------------
+
+The session of 2026-12-22 ended during the timing round, and its processes died with it. The
+machine and ``/var/cache`` survived. At 05:36 UTC on 2026-12-23 the clone was moved to commit
+9762417 (testbench, tests and records only: no script that a stage's restart hash covers
+changed) and ``make signoff NUM_CORES=6`` was started again. Every stage up to the second
+antenna round was kept; the timing round started again from its beginning, and the lane's
+sign-off ran again beside it.
+
+.. list-table:: Rounds of the final ECO in this session (ended, UTC), against attempt 3
+   :header-rows: 1
+
+   * - round
+     - attempt 4
+     - attempt 3
+   * - timing 1 (05:36 to 08:51)
+     - repair: 309 buffers, 58 resized cells for slew and load; 19 buffers, 7 resized cells and
+       21 pin swaps for setup; 8 hold buffers. Detailed route 2 h 47 min, 5 violations left at
+       the cap of 20 iterations; 88 antenna nets; setup -0.08 ns (TNS -0.08 ns), hold +0.07 ns
+     - the same figures, detailed route in about 1 h 20 min
+   * - antenna 3 (08:52 to 09:06)
+     - 88 antenna nets to 4, 0 violations; setup -0.10 ns, hold +0.07 ns
+     - the same figures, 6 min
+
+The timing round's detailed route spent its 12th to 20th iterations ("guides tiles" and
+"stubborn tiles") going from 76 violations to 5, about 15 minutes an iteration on one thread.
+The lane's sign-off beside it gave SIGNOFF PASS for the third time on this clone (28 checks,
+setup +0.055177 ns, hold +0.063644 ns; the whole run 4,431 s, the DRC deck last), with the
+same survivors 3 and 8, and gatesim 24 of 24 with the testbench of commit c8c2e78 (the
+interrupted-block sequences) on the lane's final netlist. The fourth antenna round began at 09:06.
+
 The final mend tried on the final ECO's database
 ------------------------------------------------
 
