@@ -503,12 +503,47 @@ sign-off ran again beside it.
      - 88 antenna nets to 4, 0 violations; setup -0.10 ns, hold +0.07 ns
      - the same figures, 6 min
 
+   * - antenna 4 (09:06 to 09:17)
+     - 4 to 1, 0 violations; setup -0.10 ns, hold +0.07 ns
+     - the same figures, 37 min
+   * - final mend (09:19 to 09:33), variant eco2
+     - 1 diode on ``load_tag[49]``; 65 gates over 400 um from their input pins: 33 diodes, 36
+       buffers at the largest size; clock mend (``auto``): 3 delay cells ahead of
+       ``clkbuf_2_3_0_host_clk``, its 47 registers from 4.079 to 5.939 ns, the other 134 at
+       5.733 ns; constraints read again; setup: 1 cell resized, 2 pin swaps; hold: 13 buffers
+       for 38 endpoints (+0.08 ns at placement); delay cells for hold from the ports: none
+       needed; 1,132 violations at first, 0 at the 12th iteration; 3 antenna nets; setup
+       +0.05 ns, hold +0.04 ns
+     - the same diodes, buffers and clock mend; no second reading of the constraints; hold:
+       30 buffers for 23 endpoints; setup +0.05 ns, hold -0.02 ns
+   * - antenna 5 (09:33 to 09:40)
+     - 3 to 0 (5 pins, 372 diodes in all), 0 violations; setup +0.06 ns, hold +0.04 ns
+     - 6 to 0; +0.06, -0.02
+   * - GDS, views
+     - eco2 GDS at 09:47, the three views (one corner a session) at 09:49
+     - \-
+
 The timing round's detailed route spent its 12th to 20th iterations ("guides tiles" and
 "stubborn tiles") going from 76 violations to 5, about 15 minutes an iteration on one thread.
 The lane's sign-off beside it gave SIGNOFF PASS for the third time on this clone (28 checks,
 setup +0.055177 ns, hold +0.063644 ns; the whole run 4,431 s, the DRC deck last), with the
 same survivors 3 and 8, and gatesim 24 of 24 with the testbench of commit c8c2e78 (the
-interrupted-block sequences) on the lane's final netlist. The fourth antenna round began at 09:06.
+interrupted-block sequences) on the lane's final netlist.
+
+The top that this attempt built is run top-26: the layout of run top-25 through the fourth
+antenna round (every figure the same), then the final mend of commit f4c4f86, which reads the
+constraints again after its clock mend. The hold figure that the mend's own extraction gives
+went from -0.02 ns (run top-25) to +0.04 ns. Layout picture (the flow's ``final_all`` picture of
+variant eco2): ``runs/img/occ_top_top26_final.png``.
+
+.. image:: img/occ_top_top26_final.png
+
+At 09:50, when ``make signoff`` began the top's sign-off at ``-j 6``, it was stopped, and the
+top's sign-off and the project's scripts were started by hand as the ``signoff`` target lists
+them, side by side: the sign-off at ``-j 12``, the stricter antenna deck, the scan shift of both
+levels, the floorplan and targets checks and the four-state check, and flat timing once the
+sign-off has ended. The sign-off command's DRC deck takes over an hour on this machine, and the
+session had less than two hours left before its landing time.
 
 The final mend tried on the final ECO's database
 ------------------------------------------------
