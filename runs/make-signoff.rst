@@ -545,6 +545,44 @@ levels, the floorplan and targets checks and the four-state check, and flat timi
 sign-off has ended. The sign-off command's DRC deck takes over an hour on this machine, and the
 session had less than two hours left before its landing time.
 
+Sign-off of run top-26
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (by hand in the clone at 9762417, from 09:50 UTC)
+     - result
+   * - ``signoff run signoff/occ_top.toml -j 12`` (09:50 to 11:23)
+     - SIGNOFF FAIL, 29 passed, record failed on one figure: ``excepted_endpoints: 1536,
+       recorded as 1552`` (run top-24's). Setup +0.057226 ns, hold +0.057775 ns (84 of 84 slack
+       items), DRC 3 of 3 (the run ended at 5,568 s, the DRC deck last), LVS 11 of 11, antenna,
+       IR drop (0.59% on VDD, 0.75% on VSS, at the six taps per rail), gatesim 24 of 24 with the
+       interrupted-block bench, mutants (survivor 4), coverage
+       (``runs/excerpts/occ_top_26_signoff.txt``)
+   * - ``signoff run ... --only exceptions,slack,routing,size --record``
+     - wrote 9 of run top-26's figures to ``runs/signoff.csv`` (excepted endpoints 1,536, setup
+       and hold slack, wire length 4.0795e6 um); power (271.49 mW) and cell area
+       (518,350 um2) stay at run top-24's recorded 272.59 mW and 518,200 um2, within 0.5%. The
+       whole sign-off has not been run again after it
+   * - ``make check-floorplan check-targets``
+     - passed: 32 chains of 793 to 804 flops (1.37% apart), longest hop 181.7 um, channels
+       15.1 um; 28,615 cells as placed, 518,354 um2, hold buffers 1,959 cells, 6.19% of cell area
+   * - ``tests/scan_shift/run.sh`` on both levels
+     - SCAN SHIFT PASS: top 32 chains, 904 cycles; lane 8 chains, 810 cycles
+   * - ``tests/xcheck/run.sh`` on both final netlists
+     - XCHECK PASS
+   * - ``tests/antenna_strict/run.sh`` (45 min)
+     - 10 gates between 200 and 220, none above 220
+   * - ``tests/flat_timing/run.sh``
+     - passed, 8 of 8: setup +0.055 ns (slow, func and mbist), hold +0.210 ns slow and +0.061 ns
+       fast, none unannotated; with ``--inject`` it failed on the halved periods
+       (``runs/excerpts/occ_top_26_flat_timing.txt``)
+
+The final mend's second reading of the constraints answered run top-25's hold miss: the two
+port paths that failed there do not appear among the misses, and the worst hold over every mode
+and corner is +0.058 ns.
+
 The final mend tried on the final ECO's database
 ------------------------------------------------
 

@@ -13,6 +13,8 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_top, routed with the four lanes as abstracts (run top-24: run top-22 after the final mend, signed off)](runs/img/occ_top_top24_final.png)
 
+![occ_top as the committed flow builds it (run top-26, variant eco2)](runs/img/occ_top_top26_final.png)
+
 Sign-off stands as follows. `occ_lane` gave SIGNOFF PASS on the database of run lane-5 (flow of
 commit c08e130; record in `runs/lane-5.rst`, excerpt in `runs/excerpts/occ_lane_signoff.txt`),
 again on a rebuild of the same flow (run lane-6), and again on that database with the top's RTL
@@ -31,29 +33,26 @@ gave SIGNOFF PASS with 30 checks passed; setup is met by 0.134 ns and hold by 0.
 chains are 791 to 804 flops (1.62% apart) with hops up to 199.3 um, and the project's own checks
 that the sign-off command does not make pass on it (see [Status](#status)).
 
-Run top-24 cannot be rebuilt from the committed flow. Its floorplan's fence groups were filled
-in an order that followed memory addresses; commit b08f226 sorts them by name, and from then on
-the top repeats byte for byte through the clock tree (two clean clones compared, run top-25 in
-`runs/make-signoff.rst`), but it is a different layout from run top-24's. The hand-made inputs
-of the final ECO and final mend that named objects of run top-24's layout now measure the layout
-instead (commits a6fc0a6 and 4c44e09), and each round of the final ECO routes again the nets
-that the previous stage left with a router violation (commit 691790f). The top that the committed flow builds, run top-25, is
-not yet signed off: `make signoff` from a clean checkout ran the lane to SIGNOFF PASS (run
-lane-8, the same figures as lane-5 and lane-6), and, resumed at commits d1e4802 and 8433e8f, took
-the top through detailed routing, its final ECO and final mend to GDS and views. Its sign-off
-fails only on hold at two port registers of `host_clk` (-0.159 ns at the slow corner) and on the
-record check; setup +0.059 ns, DRC, LVS, antenna, gatesim and the rest pass
-(`runs/make-signoff.rst`, picture `runs/img/occ_top_top25_final.png`). The final mend now reads the
-constraints again after its clock mend, since the port budgets' reference pins were picked on
-the clock tree database while sign-off picks them on the final layout, and puts delay cells
-ahead of register pins that an input port still misses hold into (commit f7457fe). Tried on a
-scratch copy of the final ECO's routed database, it stopped on an antenna report's escaped
-instance name, which commit f4c4f86 mends; it then met hold from every port by +0.081 ns, with
-both of run top-25's port paths at +0.11 ns (placement-level figures before its reroute). A
-rebuild from a clean checkout on a new machine (attempt 4 in `runs/make-signoff.rst`) repeated
-the lane byte for byte, with SIGNOFF PASS twice, and the top to attempt 3's figures through its
-final ECO and first two antenna rounds; this machine takes about 1.8 times attempt 3's time, and
-the run had not reached the final mend when this was written.
+Run top-24 cannot be rebuilt from the committed flow (its fence groups were filled in an order
+that followed memory addresses; commit b08f226 sorts them by name, and from then on the top
+repeats byte for byte at its pinned thread counts). The top that the committed flow builds is
+run top-26 (`runs/make-signoff.rst`, attempt 4): `make signoff` from a clean checkout of commit
+bbe270e on this machine, resumed across sessions in the same clone (at commits f7457fe, f4c4f86
+and 9762417; no stage script changed after f4c4f86), repeated run top-25's layout figure for
+figure through the final ECO's rounds, and then ran the final mend of commit f4c4f86, which reads
+the constraints again after its clock mend. Its sign-off (run by hand at `-j 12` when `make
+signoff` reached it, since the DRC deck takes 93 minutes here) passed 29 checks: setup
++0.057 ns and hold +0.058 ns over every mode and corner, DRC (5,568 s), LVS 11 of 11, antenna,
+IR drop, gatesim 24 of 24 with the interrupted-block bench, mutants, coverage. It failed the
+record check alone, on one figure: 1,536 excepted endpoints against the 1,552 that
+`runs/signoff.csv` held from run top-24. The file now holds run top-26's figures (renewed by
+`--only exceptions,slack,routing,size --record`), but the whole sign-off has not been run again
+after that (excerpt `runs/excerpts/occ_top_26_signoff.txt`, picture
+`runs/img/occ_top_top26_final.png`). The project's own scripts pass on it: flat timing in all 8
+mode and corner runs (setup +0.055 ns, hold +0.210 ns slow and +0.061 ns fast), the scan shift
+of both levels (32 chains, 904 cycles), the four-state check, the floorplan and targets checks
+(chains 793 to 804 flops, 1.37% apart, longest hop 181.7 um; hold buffers 6.19% of cell area),
+and the stricter antenna deck (10 gates between 200 and 220, none above).
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -72,7 +71,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; run top-25, the top that the committed flow builds (commit 8433e8f): +0.059 ns setup, hold -0.159 ns at slow and -0.0013 ns at fast on two port registers of `host_clk` (SIGNOFF FAIL on slack, open); flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f (`runs/make-signoff.rst`) |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; run top-26, the top that the committed flow builds (clone at 9762417, final mend of f4c4f86): +0.057 ns setup, +0.058 ns hold at sign-off, flat +0.055 ns setup, +0.210 / +0.061 ns hold (run top-25 had missed hold by 0.159 ns at two port registers); flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f; top-26, 9762417 (`runs/make-signoff.rst`) |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 sign-off |
@@ -159,18 +158,9 @@ sign-off command does not make):
   capture (`u_reg_core.resend_request` into the first stage of `u_reg_file.u_resend_sync`),
   against +0.055 ns and +0.024 ns on 0.1.3. Neither the flow nor the sign-off command has been run
   on the later revision;
-- the top that the committed flow builds (run top-25, commit 8433e8f) fails sign-off on hold
-  alone: -0.159 ns at the slow corner (`reg_addr[2]` into `u_reg_file.index_seen[2]`) and
-  -0.0013 ns at the fast corner (`reg_wdata[4]` into `u_reg_file.data_seen[4]`); setup +0.059 ns,
-  and its 28 other checks pass, gatesim with the SRAM pin checks of commit dafed22 among them.
-  Flat timing fails on the same two paths; the scan shift, four-state, floorplan, targets and
-  stricter antenna checks pass on it (`runs/make-signoff.rst`). The final mend of commit f7457fe
-  answers the cause (constraints read again after the clock mend, delay cells for hold from the
-  ports). With commit f4c4f86's fix it ran on a scratch copy of the final ECO's routed database
-  and met hold from every port by +0.081 ns before its reroute, but no top has yet been routed
-  and signed off through it;
-- `make signoff` has not run end to end in one go: run top-25 was resumed across commits, and its
-  sign-off and scripts were run by hand as the target lists them; attempt 4 is resumed in the
-  same clone across sessions and had reached the final ECO's timing round when this was written;
-  run top-24, which was signed off, cannot be rebuilt from committed files;
+- run top-26, the top that the committed flow builds, gave SIGNOFF FAIL on the record check
+  alone (excepted endpoints 1,536 against run top-24's 1,552 in `runs/signoff.csv`); the file
+  now holds run top-26's figures, and the whole sign-off has not been run again since;
+- `make signoff` has not run end to end in one go: attempt 4 was resumed across sessions in one
+  clone, and its top's sign-off and scripts were run by hand as the target lists them;
 - of the three mutant survivors, lane 3 is argued but not proved (`runs/mutants.rst`).
