@@ -269,3 +269,17 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 28,609 / 518,223 um2 as placed; hold buffers 6.16% of cell area
      - `make-signoff <make-signoff.rst>`__ (repeats byte for byte through the clock tree in a
        second clean clone); ``runs/excerpts/occ_top_25_signoff.txt``
+   * - top-26
+     - bbe270e; resumed at f7457fe, f4c4f86 (final mend) and 9762417
+     - top
+     - ``make signoff`` from a clean checkout, attempt 4, resumed: final ECO, four antenna rounds,
+       one timing round, final mend (constraints read again) and its antenna round, GDS, views;
+       sign-off by hand: SIGNOFF FAIL (29 passed; record: excepted endpoints 1,536 against
+       1,552 recorded)
+     - +0.057 at sign-off
+     - \-
+     - +0.058 at sign-off
+     - 0
+     - clean (the kit's deck); antenna 1 of 1
+     - 28,615 / 518,354 um2 as placed; hold buffers 6.19% of cell area
+     - `make-signoff <make-signoff.rst>`__; ``runs/excerpts/occ_top_26_signoff.txt``
