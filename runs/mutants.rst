@@ -238,7 +238,10 @@ valid pixel therefore sees the extra word, and it shows only in the lane's error
 ``err_valid`` is low. A proof with the lane sequencer, the read clock gate and one field of each
 copy (starts at least BLOCK_PERIOD apart, every other input free, ``mem_hold`` and the MBIST clock
 enable included) ran for 20 minutes with ``abc pdr`` and was still undecided at frame 100, so this
-survivor is not proved.
+survivor is not proved. Run again on 2026-12-23 on a spare core it was still undecided after 3 h 35 min
+(frame 413), and so was a copy with 1-bit pixels and 3-bit words (the field only moves and
+selects pixel bits, and no control depends on their values, so each bit plane behaves alike)
+after 4 h 05 min (frame 134). Both were stopped; lane 3 stays argued only.
 
 We first tried two sequences on a scratch copy of the testbench: MBIST entered at random points of
 a block and left again without a core reset, and a core reset at random points of a block, each
