@@ -67,7 +67,7 @@ TOP_ROUTE_INPUTS = flow/occ_top/pre_route.tcl flow/occ_top/lane_antennas.tcl flo
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-base top
-.PHONY: early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-fails
+.PHONY: early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-final check-floorplan-fails
 .PHONY: clean-lane clean-top
 
 # Lane
@@ -244,6 +244,15 @@ check-floorplan-lane:
 check-floorplan-top:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+# The same checks on the final databases, where the chains are as built: the top
+# stitches its chains again after its final global placement, and the lane
+# reorders its own, so the placed database does not show the final lengths and hops
+check-floorplan-final:
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb CHECK_FINAL=1
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=$(CURDIR)/$(TOP_FINAL)/6_final.odb CHECK_FINAL=1
+
 # The check must fail on a lane outline that misses its aspect, and on a database
 # that is not there, each with its own miss (tests/expect_fail.sh)
 check-floorplan-fails:
@@ -334,7 +343,7 @@ signoff:
 	$(MAKE) top top-views || echo "top flow" >> $(FAILED); \
 	wait; cat build/signoff_occ_lane.log
 	signoff run signoff/occ_top.toml -j $(NUM_CORES) || echo "occ_top sign-off" >> $(FAILED)
-	$(MAKE) check-floorplan check-targets || echo "floorplan or targets" >> $(FAILED)
+	$(MAKE) check-floorplan check-floorplan-final check-targets || echo "floorplan or targets" >> $(FAILED)
 	tests/scan_shift/run.sh occ_lane $(LANE_RESULTS)/6_final.odb || echo "lane scan shift" >> $(FAILED)
 	tests/scan_shift/run.sh occ_top $(TOP_FINAL)/6_final.odb $(LANE_RESULTS)/6_final.odb || echo "top scan shift" >> $(FAILED)
 	tests/xcheck/run.sh $(TOP_FINAL)/6_final.v $(LANE_RESULTS)/6_final.v || echo "four-state check" >> $(FAILED)

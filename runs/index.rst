@@ -275,11 +275,13 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - ``make signoff`` from a clean checkout, attempt 4, resumed: final ECO, four antenna rounds,
        one timing round, final mend (constraints read again) and its antenna round, GDS, views;
        sign-off by hand: SIGNOFF FAIL (29 passed; record: excepted endpoints 1,536 against
-       1,552 recorded)
+       1,552 recorded); figures renewed with ``--record``, then the whole sign-off again on the
+       same database (clone at b9e8bb6): SIGNOFF PASS, 30 passed
      - +0.057 at sign-off
      - \-
      - +0.058 at sign-off
      - 0
-     - clean (the kit's deck); antenna 1 of 1
+     - clean (the kit's deck, 5,662 s); antenna 1 of 1
      - 28,615 / 518,354 um2 as placed; hold buffers 6.19% of cell area
-     - `make-signoff <make-signoff.rst>`__; ``runs/excerpts/occ_top_26_signoff.txt``
+     - `make-signoff <make-signoff.rst>`__; ``runs/excerpts/occ_top_26_signoff.txt``,
+       ``runs/excerpts/occ_top_26_signoff_2.txt``

@@ -318,7 +318,9 @@ The project's own scripts on the final databases:
    * - ``make check-floorplan check-targets``
      - passed: lane utilization 52.6%, 8 chains, longest hop 174.3 um; top 32 chains, 793 to
        804 flops (1.37% apart), longest hop 181.7 um; 28,609 top cells as placed, 518,223 um2,
-       hold buffers 1,950 cells, 6.16% of cell area
+       hold buffers 1,950 cells, 6.16% of cell area. The chain figures are those of the placed
+       databases (``3_3_place_gp.odb``), which ``check-floorplan`` reads, not of the final ones:
+       see "Chains on the final databases" below
    * - ``tests/scan_shift/run.sh`` on both levels
      - SCAN SHIFT PASS: 8 chains, 810 cycles (lane); 32 chains, 904 cycles (top)
    * - ``tests/xcheck/run.sh``
@@ -564,10 +566,12 @@ Sign-off of run top-26
      - wrote 9 of run top-26's figures to ``runs/signoff.csv`` (excepted endpoints 1,536, setup
        and hold slack, wire length 4.0795e6 um); power (271.49 mW) and cell area
        (518,350 um2) stay at run top-24's recorded 272.59 mW and 518,200 um2, within 0.5%. The
-       whole sign-off has not been run again after it
+       whole sign-off was then run again (next section)
    * - ``make check-floorplan check-targets``
      - passed: 32 chains of 793 to 804 flops (1.37% apart), longest hop 181.7 um, channels
-       15.1 um; 28,615 cells as placed, 518,354 um2, hold buffers 1,959 cells, 6.19% of cell area
+       15.1 um (these chain figures are the placed database's, see "Chains on the final
+       databases" below); 28,615 cells as placed, 518,354 um2, hold buffers 1,959 cells, 6.19%
+       of cell area
    * - ``tests/scan_shift/run.sh`` on both levels
      - SCAN SHIFT PASS: top 32 chains, 904 cycles; lane 8 chains, 810 cycles
    * - ``tests/xcheck/run.sh`` on both final netlists
@@ -582,6 +586,54 @@ Sign-off of run top-26
 The final mend's second reading of the constraints answered run top-25's hold miss: the two
 port paths that failed there do not appear among the misses, and the worst hold over every mode
 and corner is +0.058 ns.
+
+Second whole sign-off of run top-26
+-----------------------------------
+
+``runs/signoff.csv`` was renewed from run top-26 as above, and the whole sign-off was run again on
+the same database, in the same clone moved to commit b9e8bb6 (records and the test parts of the
+Makefile only; no stage script, constraint, configuration or RTL changed), from 13:18 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/occ_top.toml -j 12`` (94 min 36 s)
+     - SIGNOFF PASS, 30 passed (not applicable: lock, frozen, rebuilt, faults); record 19 of 19.
+       Setup +0.057226 ns, hold +0.057775 ns, the same figures as the first run; DRC 3 of 3 at
+       5,662 s; LVS 11 of 11; IR drop 0.747% on VSS (8.96 mV), 0.595% on VDD (7.13 mV)
+       (``runs/excerpts/occ_top_26_signoff_2.txt``)
+   * - ``make test-description``
+     - both test descriptions written again from the final netlists of this clone (the lane
+       repeats run lane-8; the top is run top-26): 32 chains of 788 to 804 flops, 220 lockup
+       latches
+
+Chains on the final databases
+-----------------------------
+
+The test description counted 788 to 804 flops in the top's chains, where ``make
+check-floorplan`` had given 793 to 804. That target reads the placed database
+(``3_3_place_gp.odb``), and the top takes its chains apart and stitches them again after its
+final global placement (``flow/occ_top/scan_reorder.tcl``), so the placed database does not hold
+the final chains. The scan shift simulation on the final netlist agrees with the description
+(chain 30: 788 flops, 2 lockup latches, passes). The same check run on the final databases
+(``CHECK_ODB`` set to each ``6_final.odb``, by hand in this clone):
+
+.. code-block:: text
+
+   occ_top:  ok:   chain lengths 788 to 804, 1.99% apart (at most 2.0%)
+             ok:   longest scan hop 180.2 um (at most 200 um)
+             check_floorplan: occ_top passed
+   occ_lane: ok:   chain lengths 708 to 710, 0.28% apart (at most 2.0%)
+             ok:   longest scan hop 166.1 um (at most 200 um)
+             MISS: utilization 61.3% (672671 um2 of cells over 1096769 um2 of rows), planned 52 +/- 3
+
+The lane's utilization target is the one at global placement (52.6% there), so a final database
+misses it by design. ``make check-floorplan-final`` now runs the check on both final databases
+with ``CHECK_FINAL=1``, under which the utilization is printed as not checked; ``make signoff``
+runs it after ``check-floorplan``. Run in this clone with that change, it passed on both final databases with the figures above and printed the lane's utilization (61.3%) as not checked. Run top-26's chains meet the 2% target with 0.01 point to
+spare. Run top-24's chain lengths in the README (791 to 804) agree with the test description written from its final netlist.
 
 The final mend tried on the final ECO's database
 ------------------------------------------------

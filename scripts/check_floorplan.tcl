@@ -299,9 +299,16 @@ if { $design eq "occ_lane" } {
   expect { [setting MAX_ROUTING_LAYER] eq "Metal5" } "lane signals end at [setting MAX_ROUTING_LAYER], planned Metal5"
 
   set utilization [expr { 100.0 * $cell_area / $row_area }]
-  expect { abs($utilization - $utilization_pct) <= $utilization_tolerance } [format \
-    "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), planned %.0f +/- %.0f" \
-    $utilization $cell_area $row_area $utilization_pct $utilization_tolerance]
+  if { [target FINAL 0] } {
+    # The target is the utilization at global placement; the tree, repairs and
+    # scan fill the rows further, so a final database is not held to it
+    puts [format "not checked: utilization %.1f%% on the final database (the target of %.0f%% is at global placement)" \
+      $utilization $utilization_pct]
+  } else {
+    expect { abs($utilization - $utilization_pct) <= $utilization_tolerance } [format \
+      "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), planned %.0f +/- %.0f" \
+      $utilization $cell_area $row_area $utilization_pct $utilization_tolerance]
+  }
   set ratio [expr { $die_width / $die_height }]
   expect { abs($ratio / $aspect - 1.0) * 100.0 <= $aspect_tolerance_pct } [format \
     "outline %.1f x %.1f um, aspect %.3f:1, planned %.1f:1 +/- %.0f%%" \

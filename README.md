@@ -11,9 +11,9 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_lane, routed (run lane-5)](runs/img/occ_lane_final.png)
 
-![occ_top, routed with the four lanes as abstracts (run top-24: run top-22 after the final mend, signed off)](runs/img/occ_top_top24_final.png)
+![occ_top, routed with the four lanes as abstracts (run top-24: run top-22 after the final mend, signed off before run top-26)](runs/img/occ_top_top24_final.png)
 
-![occ_top as the committed flow builds it (run top-26, variant eco2)](runs/img/occ_top_top26_final.png)
+![occ_top as the committed flow builds it (run top-26, variant eco2, signed off)](runs/img/occ_top_top26_final.png)
 
 Sign-off stands as follows. `occ_lane` gave SIGNOFF PASS on the database of run lane-5 (flow of
 commit c08e130; record in `runs/lane-5.rst`, excerpt in `runs/excerpts/occ_lane_signoff.txt`),
@@ -24,7 +24,7 @@ database of run top-19 after the final ECO (`flow/occ_top/final_eco.tcl`, `final
 of commit 011a026; record in `runs/top-20.rst`, figures in `runs/signoff.csv`). Run top-23, run top-20's
 database after a strict antenna round (`flow/occ_top/strict_antenna.tcl`, commit 4928e4b), gave
 SIGNOFF PASS with 31 checks passed (`runs/top-23.rst`), but its scan chains hop up to 2,750 um.
-The database signed off now is run top-24 (`runs/top-24.rst`): the scan order that moves
+Before it, run top-24 was signed off (`runs/top-24.rst`): the scan order that moves
 registers into the narrow places the chains pass (run top-22, `runs/top-22.rst`), routed and
 through the final ECO, then the final mend (`flow/occ_top/final_mend.tcl`, variant `eco2`, flow
 of commit ca69759), which answers the three groups that the eco variant's sign-off failed. It
@@ -35,24 +35,25 @@ that the sign-off command does not make pass on it (see [Status](#status)).
 
 Run top-24 cannot be rebuilt from the committed flow (its fence groups were filled in an order
 that followed memory addresses; commit b08f226 sorts them by name, and from then on the top
-repeats byte for byte at its pinned thread counts). The top that the committed flow builds is
-run top-26 (`runs/make-signoff.rst`, attempt 4): `make signoff` from a clean checkout of commit
-bbe270e on this machine, resumed across sessions in the same clone (at commits f7457fe, f4c4f86
-and 9762417; no stage script changed after f4c4f86), repeated run top-25's layout figure for
-figure through the final ECO's rounds, and then ran the final mend of commit f4c4f86, which reads
-the constraints again after its clock mend. Its sign-off (run by hand at `-j 12` when `make
-signoff` reached it, since the DRC deck takes 93 minutes here) passed 29 checks: setup
-+0.057 ns and hold +0.058 ns over every mode and corner, DRC (5,568 s), LVS 11 of 11, antenna,
-IR drop, gatesim 24 of 24 with the interrupted-block bench, mutants, coverage. It failed the
-record check alone, on one figure: 1,536 excepted endpoints against the 1,552 that
-`runs/signoff.csv` held from run top-24. The file now holds run top-26's figures (renewed by
-`--only exceptions,slack,routing,size --record`), but the whole sign-off has not been run again
-after that (excerpt `runs/excerpts/occ_top_26_signoff.txt`, picture
-`runs/img/occ_top_top26_final.png`). The project's own scripts pass on it: flat timing in all 8
-mode and corner runs (setup +0.055 ns, hold +0.210 ns slow and +0.061 ns fast), the scan shift
-of both levels (32 chains, 904 cycles), the four-state check, the floorplan and targets checks
-(chains 793 to 804 flops, 1.37% apart, longest hop 181.7 um; hold buffers 6.19% of cell area),
-and the stricter antenna deck (10 gates between 200 and 220, none above).
+repeats byte for byte at its pinned thread counts). **The database signed off now is run top-26,
+the top that the committed flow builds** (`runs/make-signoff.rst`, attempt 4): `make signoff`
+from a clean checkout of commit bbe270e on this machine, resumed across sessions in the same
+clone (at commits f7457fe, f4c4f86 and 9762417; no stage script changed after f4c4f86), repeated
+run top-25's layout figure for figure through the final ECO's rounds, and then ran the final mend
+of commit f4c4f86, which reads the constraints again after its clock mend. Its first sign-off
+(run by hand at `-j 12` when `make signoff` reached it, since the DRC deck takes 93 minutes here)
+passed 29 checks and failed the record check alone, on one figure: 1,536 excepted endpoints
+against the 1,552 that `runs/signoff.csv` held from run top-24. The file was renewed with run
+top-26's figures (`--only exceptions,slack,routing,size --record`), and the whole sign-off, run
+again on the same database, gave **SIGNOFF PASS with 30 checks passed** (94 min 36 s): setup
++0.057 ns and hold +0.058 ns over every mode and corner, DRC (5,662 s), LVS 11 of 11, antenna,
+IR drop, gatesim 24 of 24 with the interrupted-block bench, mutants, coverage, record 19 of 19
+(excerpt `runs/excerpts/occ_top_26_signoff_2.txt`, picture `runs/img/occ_top_top26_final.png`).
+The project's own scripts pass on it: flat timing in all 8 mode and corner runs (setup
++0.055 ns, hold +0.210 ns slow and +0.061 ns fast), the scan shift of both levels (32 chains,
+904 cycles), the four-state check, the floorplan and targets checks on the final database (chains 788 to 804 flops,
+1.99% apart, longest hop 180.2 um; hold buffers 6.19% of cell area), and the stricter antenna
+deck (10 gates between 200 and 220, none above).
 
 **RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
 path, and every later change is to the flow, the constraints or the testbench. The gate-level
@@ -71,20 +72,20 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top: +0.134 ns setup, +0.024 ns hold at sign-off (run top-24, whole run; top-23: +0.092, +0.072), with no recovery or removal miss in any mode; run top-26, the top that the committed flow builds (clone at 9762417, final mend of f4c4f86): +0.057 ns setup, +0.058 ns hold at sign-off, flat +0.055 ns setup, +0.210 / +0.061 ns hold (run top-25 had missed hold by 0.159 ns at two port registers); flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads) on run top-24: all 8 mode and corner runs pass, setup +0.055 ns, hold +0.071 ns slow and +0.024 ns fast (top-23: +0.050, +0.139, +0.061); on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f; top-26, 9762417 (`runs/make-signoff.rst`) |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top, run top-26 (the top that the committed flow builds, final mend of f4c4f86): +0.057 ns setup, +0.058 ns hold at sign-off (whole run, SIGNOFF PASS), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.055 ns, hold +0.210 ns slow and +0.061 ns fast; earlier runs at sign-off: top-24 +0.134 / +0.024 ns (flat +0.055, +0.071, +0.024), top-23 +0.092 / +0.072, top-25 missed hold by 0.159 ns at two port registers; on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold in flat timing (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-26, 9762417, sign-off again at b9e8bb6 (`runs/make-signoff.rst`); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
-| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 sign-off |
+| MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 and top-26 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,246 synthesized; 28,732 as placed at the end (lanes and SRAMs as instances) | top-24 |
+| cells, top | about 10,000 planned | 17,246 synthesized; 28,615 as placed at the end (lanes and SRAMs as instances; top-24: 28,732) | top-26 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
-| channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19; top-24 (`scripts/check_floorplan.tcl` on its final database) |
-| global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12); top-22: 0, 4.44 m of wire | top-18, top-19, top-22 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 174.3 um; top: 791 to 804 flops (1.62%), longest hop 199.3 um on the final database (`scripts/check_floorplan.tcl`; the signed-off runs top-20 and top-23 hopped up to 2,750 um); shift simulation passes through all 32 chains on the final netlists of both levels (top: 904 cycles) | lane-5; top-24, ca69759 |
-| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.71% on VSS, 0.62% on VDD (8.5 and 7.4 mV), fed at the six TopMetal2 taps per rail | lane-5; top-24 sign-off |
-| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 6.14% (1,947 cells) | lane-5, top-24, `scripts/check_targets.tcl` |
-| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (3145 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 6 gates between 200 and 220 and none above 220 | lane-5; top-24 |
+| channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19; top-24 and top-26 (`scripts/check_floorplan.tcl` on the final database) |
+| global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12); top-22: 0, 4.44 m of wire; top-26: 0, 4.08 m of wire at sign-off | top-18, top-19, top-22, top-26 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 166.1 um on the final database (174.3 um at global placement); top: 788 to 804 flops (1.99%), longest hop 180.2 um on the final database (`make check-floorplan-final`; at global placement, before the top stitches its chains again: 793 to 804, 181.7 um; top-24: 791 to 804, 1.62%, 199.3 um; the signed-off runs top-20 and top-23 hopped up to 2,750 um); shift simulation passes through all 32 chains on the final netlists of both levels (top: 904 cycles) | lane-5, and lane-8's database; top-26, 9762417; top-24, ca69759 |
+| static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.75% on VSS, 0.59% on VDD (8.96 and 7.13 mV), fed at the six TopMetal2 taps per rail (top-24: 0.71%, 0.62%) | lane-5; top-26 sign-off |
+| hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 6.19% (1,959 cells; top-24: 6.14%) | lane-5, top-26, `scripts/check_targets.tcl` |
+| DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (5,662 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 10 gates between 200 and 220 and none above 220 (top-24: 6) | lane-5; top-26 |
 | mutants, coverage | bars of the sign-off command | pass at both levels: lane 28/30 and 20/20, top 29/30 and 20/20, with the SRAM pin checks and the threshold blocks of the bench (before them: lane 27/30 and 17/20, top 26/30 and 19/20); lane 100% of lines and branches, top 99.7% of lines and 98.8% of branches; of the three survivors, top 4 and lane 8 are proved to change no output at the ports (`tests/mutant_proof`), and lane 3 is argued only, its proof undecided after 20 minutes | `runs/mutants.rst`: bench of commit dafed22, RTL 011a026; proofs of commit 3344956; the same figures with the interrupted-block sequences of commit c8c2e78 (`--only` run, gate level on the lane only) |
 
 ## Building and testing
@@ -140,14 +141,17 @@ Closed: full-size RTL of both levels, frozen at commit 011a026; the testbench's 
 and on the synthesized and final netlists of both levels; coverage and mutants at both levels;
 `occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-8; lane-8 built by `make signoff` from a
 clean checkout of commit b08f226, and signed off again with the testbench of commit a6fc0a6);
-`occ_top` signed off (SIGNOFF PASS, run top-24, built by the flow of commit ca69759: the scan
-order within 200 um and 2%, the final ECO and the final mend; earlier runs top-20 and top-23 with
-the old order); on run top-24 the scan shift
-simulation, the four-state check, the floorplan and scan check, the targets check and the
-stricter antenna deck pass, and so does flat timing across the hierarchy in all 8 mode and corner runs; the top's hand-off views (`make top-views`: LEF and a
-Liberty view per corner, one corner a session) written from run top-24's database, and the test
+`occ_top` signed off (SIGNOFF PASS, run top-26, built by the committed flow from a clean checkout
+of commit bbe270e, resumed at f7457fe, f4c4f86 and 9762417: the scan order within 200 um and 2%,
+the final ECO and the final mend; earlier run top-24 of commit ca69759, which the committed flow
+does not rebuild, and runs top-20 and top-23 with the old order); on run top-26 the scan shift
+simulation, the four-state check, the floorplan and scan check on the final database, the targets
+check and the stricter antenna deck pass, and so does flat timing across the hierarchy in all 8
+mode and corner runs; the top's hand-off views (`make top-views`: LEF and a Liberty view per
+corner, one corner a session) written from run top-26's database by `make signoff`, and the test
 description of both levels (`doc/test_description.rst`, `doc/test_description_top.rst`, from
-`make test-description`; the top's from run top-24's netlist).
+`make test-description` on run top-26's netlists and the lane of attempt 4, which repeats run
+lane-8).
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
@@ -158,9 +162,6 @@ sign-off command does not make):
   capture (`u_reg_core.resend_request` into the first stage of `u_reg_file.u_resend_sync`),
   against +0.055 ns and +0.024 ns on 0.1.3. Neither the flow nor the sign-off command has been run
   on the later revision;
-- run top-26, the top that the committed flow builds, gave SIGNOFF FAIL on the record check
-  alone (excepted endpoints 1,536 against run top-24's 1,552 in `runs/signoff.csv`); the file
-  now holds run top-26's figures, and the whole sign-off has not been run again since;
 - `make signoff` has not run end to end in one go: attempt 4 was resumed across sessions in one
   clone, and its top's sign-off and scripts were run by hand as the target lists them;
 - of the three mutant survivors, lane 3 is argued but not proved (`runs/mutants.rst`).
