@@ -604,6 +604,12 @@ Makefile only; no stage script, constraint, configuration or RTL changed), from 
        Setup +0.057226 ns, hold +0.057775 ns, the same figures as the first run; DRC 3 of 3 at
        5,662 s; LVS 11 of 11; IR drop 0.747% on VSS (8.96 mV), 0.595% on VDD (7.13 mV)
        (``runs/excerpts/occ_top_26_signoff_2.txt``)
+   * - ``signoff run signoff/occ_top.toml -j 12 --record --out build/signoff/occ_top.rec``
+       (111 min 38 s, beside another job)
+     - SIGNOFF PASS, 29 passed (record not applicable: 17 figures written, not compared), the
+       same figures; ``runs/signoff.csv`` now holds run top-26's figures throughout (power
+       271.495 mW for 272.591, cell area 518,354 um2 for 518,200, timed endpoints 31,562 for
+       31,578, which the ``--only`` run had left at run top-24's)
    * - ``make test-description``
      - both test descriptions written again from the final netlists of this clone (the lane
        repeats run lane-8; the top is run top-26): 32 chains of 788 to 804 flops, 220 lockup

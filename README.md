@@ -48,7 +48,8 @@ top-26's figures (`--only exceptions,slack,routing,size --record`), and the whol
 again on the same database, gave **SIGNOFF PASS with 30 checks passed** (94 min 36 s): setup
 +0.057 ns and hold +0.058 ns over every mode and corner, DRC (5,662 s), LVS 11 of 11, antenna,
 IR drop, gatesim 24 of 24 with the interrupted-block bench, mutants, coverage, record 19 of 19
-(excerpt `runs/excerpts/occ_top_26_signoff_2.txt`, picture `runs/img/occ_top_top26_final.png`).
+(excerpt `runs/excerpts/occ_top_26_signoff_2.txt`, picture `runs/img/occ_top_top26_final.png`);
+a third whole run with `--record` passed too and wrote all of run top-26's figures to `runs/signoff.csv`.
 The project's own scripts pass on it: flat timing in all 8 mode and corner runs (setup
 +0.055 ns, hold +0.210 ns slow and +0.061 ns fast), the scan shift of both levels (32 chains,
 904 cycles), the four-state check, the floorplan and targets checks on the final database (chains 788 to 804 flops,
