@@ -325,7 +325,8 @@ test-benches:
 
 test-proofs:
 	tests/mutant_proof/run.sh
-	tests/expect_fail.sh '^FAIL load ' '^FAIL field ' '^MUTANT PROOF FAIL$$' -- tests/mutant_proof/run.sh --inject
+	tests/expect_fail.sh '^FAIL load ' '^FAIL field ' '^FAIL lane ' '^MUTANT PROOF FAIL$$' -- \
+	  tests/mutant_proof/run.sh --inject
 
 # Sign-off of every level from a clean checkout: both levels to GDS with the lane's
 # views, the sign-off command on each level, and the project's own scripts on the

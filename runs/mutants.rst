@@ -188,13 +188,15 @@ The three survivors at the ports
 We then looked for a legal sequence at the ports, SRAM pins included, that shows any of the three
 survivors, and found none, so no bench run was added. The bench already has twelve runs, the most
 that the sign-off command takes, so a new sequence would have had to extend one of them. Two of the
-survivors are now proved to change nothing at the ports, and the third rests on the argument below
-and on simulation. The mutants figures are unchanged.
+survivors are now proved to change nothing at the ports. For the third, the part of the argument
+that rests on the sequencer's timing is proved, and the last step, from the field's structure, is
+argued below. The mutants figures are unchanged.
 
 Each proof in ``tests/mutant_proof`` builds a miter of the modules as written and a renamed copy
-with the survivor's change, drives both with the same inputs, leaves every input free (resets
-included) and starts from zeros. SymbiYosys (``abc pdr``) proves that the assertions hold in every
-cycle. With ``--inject`` the copy gets a change that the ports do show, and both proofs must fail.
+with the survivor's change, drives both with the same inputs and starts from zeros. For top 4 and
+lane 8 every input is free, resets included, and SymbiYosys (``abc pdr``) proves that the assertions
+hold in every cycle. The lane 3 proof uses k-induction and two assumptions, described below. With
+``--inject`` the copy gets a change that the ports do show, and every proof must fail.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,13 @@ cycle. With ``--inject`` the copy gets a change that the ports do show, and both
      - windows equal while they hold a valid pixel, and the error equal while it is valid
      - passes, 96 s
      - the top row restarts from line 1: fails at step 4
+   * - lane 3, ``!mem_hold`` stuck at 1 in the read buffer select
+     - two ``occ_lane_sequencer``, the read clock gate as an enable, and a fifth ``occ_lane_field``
+       that marks the words written by one copy only
+     - sequencer outputs equal, no marked pixel in a window while it holds a valid pixel, and
+       ``err_valid`` only behind a valid mark on the read clock
+     - passes, 4 s (k-induction, depth 8)
+     - priming reads never reach the line registers: fails at step 3
 
 Top 4 is harmless because the router reads a buffer's written mask only together with its valid
 bit, and a buffer becomes valid only in the cycle that loads a beat into it, which also clears the
@@ -235,13 +244,43 @@ for takes one extra word two read clock edges later, during the MBIST run. Every
 line registers before it reads them: window rows 0 and 1 are primed into lines 0 and 1, row 2 is
 streamed into line 2 during output row 0, and each later row replaces the line that it reuses. No
 valid pixel therefore sees the extra word, and it shows only in the lane's errors while
-``err_valid`` is low. A proof with the lane sequencer, the read clock gate and one field of each
-copy (starts at least BLOCK_PERIOD apart, every other input free, ``mem_hold`` and the MBIST clock
-enable included) ran for 20 minutes with ``abc pdr`` and was still undecided at frame 100, so this
-survivor is not proved. Run again on 2026-12-23 on a spare core it was still undecided after 3 h 35 min
-(frame 413), and so was a copy with 1-bit pixels and 3-bit words (the field only moves and
-selects pixel bits, and no control depends on their values, so each bit plane behaves alike)
-after 4 h 05 min (frame 134). Both were stopped; lane 3 stays argued only.
+``err_valid`` is low.
+
+The earlier proofs of this survivor were miters of both copies' data paths, left to ``abc pdr``.
+With the lane sequencer, the read clock gate and one field of each copy (starts at least
+BLOCK_PERIOD apart, every other input free) it was undecided after 20 minutes (frame 100) and again
+after 3 h 35 min (frame 413), and a copy with 1-bit pixels and 3-bit words after 4 h 05 min
+(frame 134). PDR had to find for itself how the block's counters, the field's one-hot column select
+and the line registers relate, and it did not.
+
+The proof in ``tests/mutant_proof/lane_miter.sv`` splits the argument. The two copies differ only in
+``read_buffer``, which reaches nothing but the line register write enables, so their errors can
+differ only through a word that one copy wrote and the other did not. A fifth field, as written,
+takes the writes of both copies and stores all ones for a write made by one copy only and zeros
+for a write made by both. The proof shows that the two sequencers' outputs are equal, that no
+window holding a valid pixel contains a marked pixel, and that ``err_valid`` is high only when the
+valid mark on the read clock has reached the error register. The read clock gate becomes an enable
+(``gate_enable.v`` and a techmap), so the fields step only in cycles with the gate open. Two inputs
+are constrained: the core reset is low in the first cycle, and a start comes only while the
+sequencer is not reading, which is the start rule of "Data flow" (a block starts when every lane
+has issued the last read of the previous block). ``mem_hold``, the MBIST clock enable and
+``test_mode`` are free, and so is the core reset after the first cycle. Invariants that place the
+marked words by the sequencer's position (the priming index, or the phase in output row 0) and tie
+its counters to one another and to the field's selects let k-induction close at depth 8 in
+4 s.
+
+The last step is argued in the miter's comments and not proved: a word of the fifth field that
+holds zeros is equal in the two copies, and so is a window pixel taken from such words or from the
+read word, because every field of the lane takes the same selects. A version of the miter that
+also carried both copies' data paths (two fields and a pair each) and asserted this word by word
+passed its base case, but its induction step was still in the solver after 30 minutes and was
+stopped. Before that, ``abc pdr`` on the control part alone was run three ways for 7 to 12 minutes
+each (with ``clk2fflogic``, with the gate as an enable, and with all assertions joined in one), and
+was stopped at frames 34 to 170.
+
+A cover run on a copy of the miter reached a window holding a valid pixel in output row 0 while
+line 2 held a marked word (step 56), and a priming read past index 5 with a marked word in line 1
+(step 21), so the extra word does occur in the proof and the assertions are not met vacuously.
 
 We first tried two sequences on a scratch copy of the testbench: MBIST entered at random points of
 a block and left again without a core reset, and a core reset at random points of a block, each
@@ -255,18 +294,25 @@ Both levels were run again with ``--only lock,design,bench,coverage,mutants -j 4
 RTL and testbench as above. Every check passed (SIGNOFF PARTIAL): the lane caught 28 of 30 and 20 of
 20, with survivors 3 and 8, and the top caught 29 of 30 and 20 of 20 (2 equivalent), with survivor
 4. The proofs above come from ``tests/mutant_proof/run.sh`` and its ``--inject`` run through
-``tests/expect_fail.sh``, both of which ``make test`` runs.
+``tests/expect_fail.sh``, both of which ``make test`` runs. The lines below are from the run that
+added the lane 3 proof (772 s for all three, and 91 s for the injected run, with other jobs on the
+machine, so load took 670 s against 488 s before). With the injected change the lane proof fails in
+its base case, on the invariant that a one-copy write is pending only in the cycle that starts a
+block.
 
 .. code-block:: text
 
-   PASS load in 488 s
-   PASS field in 96 s
+   PASS load in 670 s
+   PASS field in 95 s
+   PASS lane in 4 s
    MUTANT PROOF PASS
 
-   FAIL load in 56 s
-     failed assertion load_miter._witness_.check_2199 at load_miter.sv:124.5-124.34 step 17
+   FAIL load in 73 s
+     failed assertion load_miter._witness_.check_2199 at load_miter.sv:124.5-124.34 step 12
    FAIL field in 11 s
      failed assertion field_miter._witness_.check_2844 at field_miter.sv:72.7-72.50 step 4
+   FAIL lane in 4 s
+     failed assertion lane_miter._witness_.check_1227 at lane_miter.sv:268.11-268.39 step 3
    MUTANT PROOF FAIL
    expect_fail: 'tests/mutant_proof/run.sh --inject' failed with the verdict expected (exit 1)
 

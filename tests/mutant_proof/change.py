@@ -21,6 +21,11 @@ CHANGES = {
         "    if (!valid_q) begin\n"
         "      top_q <= 3'b001;\n",
     )],
+    # Lane survivor 3: the read buffer select is not cleared by mem_hold
+    "lane": [(
+        "  assign read_buffer = buffer_q & {3{read_now & !mem_hold}};\n",
+        "  assign read_buffer = buffer_q & {3{read_now}};\n",
+    )],
 }
 
 INJECTED = {
@@ -35,6 +40,11 @@ INJECTED = {
         "      top_q <= 3'b001;\n",
         "    end else if (!valid_q) begin\n"
         "      top_q <= 3'b010;\n",
+    )],
+    # Words read while priming never reach the line registers
+    "lane": [(
+        "  assign read_buffer = buffer_q & {3{read_now & !mem_hold}};\n",
+        "  assign read_buffer = buffer_q & {3{stream_read & !mem_hold}};\n",
     )],
 }
 
