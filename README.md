@@ -87,7 +87,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.75% on VSS, 0.59% on VDD (8.96 and 7.13 mV), fed at the six TopMetal2 taps per rail (top-24: 0.71%, 0.62%) | lane-5; top-26 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 6.19% (1,959 cells; top-24: 6.14%) | lane-5, top-26, `scripts/check_targets.tcl` |
 | DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (5,662 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 10 gates between 200 and 220 and none above 220 (top-24: 6) | lane-5; top-26 |
-| mutants, coverage | bars of the sign-off command | pass at both levels: lane 28/30 and 20/20, top 29/30 and 20/20, with the SRAM pin checks and the threshold blocks of the bench (before them: lane 27/30 and 17/20, top 26/30 and 19/20); lane 100% of lines and branches, top 99.7% of lines and 98.8% of branches; of the three survivors, top 4 and lane 8 are proved to change no output at the ports (`tests/mutant_proof`), and lane 3 is argued only, its proof undecided after 20 minutes | `runs/mutants.rst`: bench of commit dafed22, RTL 011a026; proofs of commit 3344956; the same figures with the interrupted-block sequences of commit c8c2e78 (`--only` run, gate level on the lane only) |
+| mutants, coverage | bars of the sign-off command | pass at both levels: lane 28/30 and 20/20, top 29/30 and 20/20, with the SRAM pin checks and the threshold blocks of the bench (before them: lane 27/30 and 17/20, top 26/30 and 19/20); lane 100% of lines and branches, top 99.7% of lines and 98.8% of branches; of the three survivors, top 4 and lane 8 are proved to change no output at the ports (`tests/mutant_proof`), and lane 3 is proved in part: k-induction (4 s) shows that the two sequencers' outputs are equal and that no window holding a valid pixel reads a word that only one copy wrote, while the step from such words to equal errors is argued in the miter, not proved (earlier data-path miters were undecided after hours) | `runs/mutants.rst`: bench of commit dafed22, RTL 011a026; proofs of commit 3344956, lane 3's of commit 375b504; the same figures with the interrupted-block sequences of commit c8c2e78 (`--only` run, gate level on the lane only) |
 
 ## Building and testing
 
@@ -105,7 +105,7 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
     signoff run signoff/occ_lane.toml   # whole sign-off of a level
     tests/flat_timing/run.sh            # flat timing of the top, after both levels' sign-off runs
     tests/tap_trst/run.sh               # the bench's TRST* assertion, seen to fail on a TAP that breaks its premise
-    tests/mutant_proof/run.sh           # proofs that two surviving mutants change no output at the ports
+    tests/mutant_proof/run.sh           # proofs that the three surviving mutants change no output at the ports (lane 3's last step argued)
     make signoff       # every level from a clean checkout, sign-off and the own scripts
 
 `make test` runs the bench, coverage and mutants at both levels, the lane through global
@@ -165,4 +165,7 @@ sign-off command does not make):
   on the later revision;
 - `make signoff` has not run end to end in one go: attempt 4 was resumed across sessions in one
   clone, and its top's sign-off and scripts were run by hand as the target lists them;
-- of the three mutant survivors, lane 3 is argued but not proved (`runs/mutants.rst`).
+- of the three mutant survivors, lane 3 is proved only in part: its control part by k-induction,
+  and the last step (an unmarked word is equal in both copies, so are the errors) argued in
+  `tests/mutant_proof/lane_miter.sv`; a miter that carries both data paths was stopped after
+  30 minutes in its induction step (`runs/mutants.rst`).
