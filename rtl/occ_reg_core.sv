@@ -1,6 +1,7 @@
 // Core side of the register crossings: threshold shadow registers and the status snapshot.
-// Both follow a four-phase handshake with held data. After a core reset the resend request stays high
-// until the host has sent its held thresholds again.
+// Both follow a four-phase handshake with held data. The resend request is raised in the first cycle
+// after a core reset is released, unless the core is taking a set then, and stays high until the host
+// has sent its held thresholds again. It stays low during the reset, so that the host acks a COMMIT then.
 module occ_reg_core
   import occ_pkg::*;
 (
@@ -21,6 +22,7 @@ module occ_reg_core
 
   logic commit_request_sync;
   logic status_request_sync;
+  logic released;
 
   occ_sync u_commit_request_sync (
     .clk(clk),
@@ -41,13 +43,22 @@ module occ_reg_core
     if (!rst_n) begin
       thresholds <= {PAIRS{THRESHOLD_DEFAULT}};
       commit_ack <= 1'b0;
-      resend_request <= 1'b1;
-    end else if (commit_request_sync && !commit_ack) begin
-      thresholds <= held_thresholds;
-      commit_ack <= 1'b1;
       resend_request <= 1'b0;
-    end else if (!commit_request_sync && commit_ack) begin
-      commit_ack <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      if (commit_request_sync && !commit_ack) begin
+        thresholds <= held_thresholds;
+        commit_ack <= 1'b1;
+        resend_request <= 1'b0;
+      end else begin
+        if (!commit_request_sync && commit_ack) begin
+          commit_ack <= 1'b0;
+        end
+        if (!released) begin
+          resend_request <= 1'b1;
+        end
+      end
     end
   end
 

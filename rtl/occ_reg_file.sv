@@ -1,8 +1,10 @@
 // Register port and register file on host_clk.
 // A request is served two cycles after it is seen and acknowledged for one cycle, with a cycle between
 // acknowledges. COMMIT copies the staged thresholds into the held set and sends it to the core over a
-// four-phase handshake; the held set is sent again when the core asks after its reset, and once after a
-// host reset. STATUS is a copy of the core's snapshot, refreshed by a second handshake.
+// four-phase handshake; the held set is sent again when the core asks after its reset, and the defaults
+// once after a host reset. STATUS is a copy of the core's snapshot, refreshed by a second handshake.
+// The held set and the status copy have no reset: the core may still be loading the held set when the
+// host reset is asserted, and a host reset leaves STATUS showing the core's values.
 module occ_reg_file
   import occ_pkg::*;
 (
@@ -49,6 +51,7 @@ module occ_reg_file
 
   logic                  commit_idle;
   logic                  commit_write;
+  logic                  send_defaults;
   logic                  serve;
   logic [31:0]           read_value;
 
@@ -77,6 +80,7 @@ module occ_reg_file
   assign commit_idle = !commit_request && !commit_ack_sync;
   assign commit_write = write_seen && index_seen == INDEX_COMMIT;
   assign serve = request_seen && !reg_ack && !ack_delayed && (!commit_write || commit_idle);
+  assign send_defaults = commit_idle && send_pending && !(serve && commit_write);
 
   always_comb begin
     case (index_seen)
@@ -118,7 +122,6 @@ module occ_reg_file
       for (int p = 0; p < PAIRS; p++) begin
         staged[p] <= THRESHOLD_DEFAULT;
       end
-      held_thresholds <= {PAIRS{THRESHOLD_DEFAULT}};
       commit_request <= 1'b0;
       send_pending <= 1'b1;
     end else begin
@@ -127,11 +130,6 @@ module occ_reg_file
           if (index_seen == INDEX_THRESH0 + 8'(p)) begin
             staged[p] <= data_seen;
           end
-        end
-      end
-      if (serve && commit_write) begin
-        for (int p = 0; p < PAIRS; p++) begin
-          held_thresholds[p*ERROR_BITS+:ERROR_BITS] <= staged[p];
         end
       end
       if (commit_request && commit_ack_sync) begin
@@ -143,16 +141,31 @@ module occ_reg_file
     end
   end
 
+  // Held set, changed only as a request is raised
+  always_ff @(posedge clk) begin
+    if (serve && commit_write) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        held_thresholds[p*ERROR_BITS+:ERROR_BITS] <= staged[p];
+      end
+    end else if (send_defaults) begin
+      held_thresholds <= {PAIRS{THRESHOLD_DEFAULT}};
+    end
+  end
+
   // Status copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_request <= 1'b0;
-      status <= '0;
     end else if (status_request && status_ack_sync) begin
       status_request <= 1'b0;
-      status <= status_snapshot;
     end else if (!status_request && !status_ack_sync) begin
       status_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_request && status_ack_sync) begin
+      status <= status_snapshot;
     end
   end
 

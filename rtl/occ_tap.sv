@@ -8,6 +8,7 @@ module occ_tap
 (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        core_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -57,6 +58,7 @@ module occ_tap
 
   logic [STATUS_BITS-1:0] data_shift;
   logic [CONTROLLERS-1:0] done_sync;
+  logic                   done_rst_n;
   logic [STATUS_BITS-1:0] status_capture;
 
   // Controller
@@ -118,11 +120,15 @@ module occ_tap
 
   // Status from the core
   // The log of a controller is taken only where its synchronized done is set, because the core
-  // holds the log stable from done onwards and may change it at any time before.
+  // holds the log stable from done onwards and may change it at any time before. A core reset
+  // clears the controllers' done and log at once, so it clears the synchronized done at once too.
+  // Its release needs no synchronizer here, since done stays low until the controllers run again.
+  assign done_rst_n = trst_n & core_rst_n;
+
   for (genvar j = 0; j < CONTROLLERS; j++) begin : g_status
     occ_sync u_done_sync (
       .clk(tck),
-      .rst_n(trst_n),
+      .rst_n(done_rst_n),
       .async_in(status_done[j]),
       .sync_out(done_sync[j])
     );

@@ -472,6 +472,7 @@ module occ_top
   occ_tap u_tap (
     .tck(tck),
     .trst_n(trst_n),
+    .core_rst_n(core_rst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
