@@ -45,14 +45,16 @@ restart = stamp=$(1).inputs; sum=$$(cat $(2) /dev/null | sha1sum | cut -c1-40); 
 
 FLOW_COMMON = flow/lib.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/rows.tcl
 
-LANE_SYNTH_INPUTS = $(wildcard constraints/occ_lane/*)
+# The flow reads only each level's flow SDC and the file that it sources; the
+# modes' SDCs are the sign-off's and start no stage
+LANE_SYNTH_INPUTS = constraints/occ_lane/flow.sdc constraints/occ_lane/occ_lane.tcl
 LANE_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_lane/config.mk flow/occ_lane/scan_replace.tcl flow/occ_lane/pins.tcl
 LANE_PLACE_INPUTS = flow/occ_lane/scan_stitch.tcl flow/layer_rc.tcl
 LANE_REORDER_INPUTS = flow/occ_lane/scan_reorder.tcl
 LANE_CTS_INPUTS = flow/post_cts.tcl flow/occ_lane/post_cts.tcl
 LANE_ROUTE_INPUTS = flow/global_route_layers.tcl flow/route_eco.tcl
 
-TOP_SYNTH_INPUTS = $(wildcard constraints/occ_top/*) flow/occ_top/synth_keep.tcl
+TOP_SYNTH_INPUTS = constraints/occ_top/flow.sdc constraints/occ_top/occ_top.tcl flow/occ_top/synth_keep.tcl
 TOP_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/occ_top/config.mk flow/occ_top/post_floorplan.tcl \
   flow/occ_top/scan_replace.tcl flow/occ_top/regions.tcl flow/occ_top/pins.tcl flow/occ_top/macros.tcl \
   flow/occ_top/pdn.tcl flow/occ_top/pdn_straps.tcl

@@ -9,10 +9,11 @@ set case_values {}
 set scan_hold_timed 1
 source constraints/occ_top/occ_top.tcl
 
-# The tester holds scan_en for a whole 40 ns shift or capture cycle, as the
-# shift and capture modes time it, so the flow gives its tree that much
-# instead of the core period and the core-to-host crossing bound
-set_max_delay 34.0 -from [get_ports scan_en]
+# The tester drives scan_en 16 ns into a 40 ns scan cycle, and the capture
+# mode times its tree against that at both corners. The flow bounds the tree
+# by the 24 ns that are left instead of the core period, counting its own
+# input delay of scan_budget into the path.
+set_max_delay [expr {40.0 - 16.0 + $scan_budget}] -from [get_ports scan_en]
 
 # test_mode is static within every mode, set before the first clock, so the
 # flow bounds its paths by the same shift cycle instead of the core period
