@@ -151,6 +151,9 @@ module occ_tb;
   longint cycle = 0;
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  longint host_cycle = 0;
+  always @(posedge host_clk) host_cycle <= host_cycle + 1;
+
   // Errors
   int errors = 0;
   int printed = 0;
@@ -379,6 +382,7 @@ module occ_tb;
   longint blk_done [MAX_BLOCKS];
   bit blk_clean [MAX_BLOCKS];
   longint blk_start [MAX_BLOCKS];
+  int blk_mismatches [MAX_BLOCKS];
   int block_next = 0;
 
   function automatic int tile_of(int position);
@@ -403,6 +407,7 @@ module occ_tb;
     blk_done[id] = -1;
     blk_clean[id] = 1'b0;
     blk_start[id] = -1;
+    blk_mismatches[id] = 0;
     return id;
   endfunction
 
@@ -932,6 +937,7 @@ module occ_tb;
       option_ok = match;
     end else begin
       active_errors++;
+      blk_mismatches[id]++;
       if (active_errors <= 4)
         fail($sformatf("block %0d pixel %0d (x %0d, y %0d): label %h, expected %h", id, active_pixel,
                        active_pixel % W, active_pixel / W, got, want[0]));
@@ -1055,6 +1061,8 @@ module occ_tb;
   logic [31:0] reg_result [int];
   longint reg_ack_cycle [int];
   longint reg_request_cycle [int];
+  longint reg_raised_host [int];
+  longint reg_acked_host [int];
   longint last_ack_cycle = 0;
   longint last_request_cycle = 0;
 
@@ -1074,6 +1082,7 @@ module occ_tb;
       reg_we = r.we;
       reg_addr = r.addr;
       reg_wdata = r.wdata;
+      reg_raised_host[reg_served] = host_cycle;
       waited = 0;
       do begin
         @(posedge host_clk);
@@ -1083,6 +1092,7 @@ module occ_tb;
         fail($sformatf("no reg_ack for %s of register %h", r.we ? "write" : "read", r.addr));
       reg_result[reg_served] = reg_rdata;
       reg_ack_cycle[reg_served] = cycle;
+      reg_acked_host[reg_served] = host_cycle;
       reg_served++;
 
       // A request that follows at once keeps reg_req high
@@ -1207,6 +1217,9 @@ module occ_tb;
   longint tap_capture_cycle = 0;
   longint tap_update_cycle = 0;
 
+  // Raised at the rising tck edge that enters Capture-DR
+  event tap_capture_dr;
+
   task automatic tap_step(input bit mode, input bit data, output bit out);
     @(negedge tck);
     tms = mode;
@@ -1241,8 +1254,11 @@ module occ_tb;
       end else begin
         // Select-DR (and Select-IR), Capture, Shift
         length = (r.kind == TAP_IR) ? 4 : 3;
-        for (int i = 0; i < length; i++)
+        for (int i = 0; i < length; i++) begin
           tap_step(i <= length - 3, 1'b0, out);
+          if (r.kind == TAP_DR && i == length - 2)
+            -> tap_capture_dr;
+        end
         if (r.kind == TAP_DR)
           tap_capture_cycle = cycle;
         // A paused scan goes through Exit1, Pause, Exit2 and back to Shift half way
@@ -2035,6 +2051,50 @@ module occ_tb;
       fail("the older list was not taken");
   endtask
 
+  // Thresholds written and committed early in a core reset of 150 host cycles (690 core cycles). No set
+  // is in flight, so the COMMIT is acked like the THRESH write before it, within the reset, and the field
+  // after the release is labelled with the committed set.
+  task automatic commit_in_core_reset(input int field, input int t0, input int t1, input int t2);
+    int ticket;
+    int list;
+    longint usual;
+    longint taken;
+    longint assert_host;
+    longint release_host;
+    fork
+      core_reset_pulse(690);
+      begin
+        @(posedge core_rst_n);
+        release_host = host_cycle;
+      end
+      begin
+        wait (!core_rst_n);
+        assert_host = host_cycle;
+        wait_cycles(urange(24));
+        void'(reg_push(1'b1, REG_THRESH0, t0));
+        void'(reg_push(1'b1, REG_THRESH0 + 1, t1, 1'b1));
+        ticket = reg_push(1'b1, REG_THRESH0 + 2, t2, 1'b1);
+        commit_staged(1'b1);
+        usual = reg_acked_host[ticket] - reg_raised_host[ticket];
+        taken = reg_acked_host[ticket + 1] - reg_raised_host[ticket + 1];
+        if (core_rst_n)
+          fail($sformatf("COMMIT raised %0d host cycles into a core reset acked %0d host cycles after the release, %s",
+                         reg_raised_host[ticket + 1] - assert_host, host_cycle - release_host,
+                         "expected during the reset"));
+        else if (taken > usual)
+          fail($sformatf("COMMIT in a core reset acked after %0d host cycles, the THRESH write before it after %0d",
+                         taken, usual));
+        else
+          note($sformatf("COMMIT raised %0d host cycles into the core reset, acked after %0d",
+                         reg_raised_host[ticket + 1] - assert_host, taken));
+      end
+    join
+    list = new_list(field);
+    send_list(list);
+    void'(send_field(field, 1, list));
+    settle(3000);
+  endtask
+
   task automatic test_core_reset();
     int l0;
     int l1;
@@ -2133,14 +2193,77 @@ module occ_tb;
     void'(send_field(3, 2, l8));
     settle(20000);
     expect_status(0, 0, 0, 0, 1'b1);
+
+    // Thresholds committed during core resets
+    commit_in_core_reset(0, 400, 1900, 600);
+    commit_in_core_reset(1, 1800, 500, 2200);
+    commit_in_core_reset(2, 700, 1300, 350);
   endtask
+
+  // Host reset delay_ns after a COMMIT's reg_ack rises, held until block id is being labelled. The block
+  // may use the committed set or the one before it, never the defaults that the release sends. The reset
+  // falls in the ack's cycle, so the host misses the ack and keeps the COMMIT raised. After the release it
+  // is served again, with the staged defaults.
+  task automatic host_reset_in_commit(input int id, input int delay_ns);
+    longint next;
+    longint assert_cycle;
+    longint release_cycle;
+    int ticket;
+    int committed;
+    logic [31:0] unused;
+    commit(300 + urange(300), 1700 + urange(500), 300 + urange(300));
+    next = blk_start[id - 1] + BLOCK_PERIOD;
+    while (cycle < next - 200)
+      @(posedge core_clk);
+    void'(reg_push(1'b1, REG_THRESH0, 1700 + urange(500)));
+    void'(reg_push(1'b1, REG_THRESH0 + 1, 300 + urange(300), 1'b1));
+    void'(reg_push(1'b1, REG_THRESH0 + 2, 1700 + urange(500), 1'b1));
+    ticket = reg_push(1'b1, REG_COMMIT, rand32(), 1'b1);
+    repeat (4) @(posedge reg_ack);
+
+    // The committed set stays possible until the release
+    threshold_event(cycle - 2, 64'h7FFF_FFFF_FFFF_FFFF, staged);
+    committed = threshold_q.size() - 1;
+    #(delay_ns);
+    host_rst_n = 1'b0;
+    assert_cycle = cycle;
+    note($sformatf("host_rst_n asserted %0d ns after the COMMIT's reg_ack", delay_ns));
+    wait_started(id, 2 * BLOCK_PERIOD);
+    if (blk_start[id] <= assert_cycle)
+      fail($sformatf("block %0d started in cycle %0d, before the host reset in cycle %0d", id, blk_start[id],
+                     assert_cycle));
+    wait_cycles(10);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    release_cycle = cycle;
+    note("host_rst_n released");
+    threshold_q[committed].hi = release_cycle + THRESHOLD_LAG + 80;
+    threshold_event(release_cycle, release_cycle + THRESHOLD_LAG + 80, {T_DEFAULT, T_DEFAULT, T_DEFAULT});
+    staged = {T_DEFAULT, T_DEFAULT, T_DEFAULT};
+    reg_wait(ticket, unused);
+  endtask
+
+  function automatic void check_reset_block(int id, int delay_ns);
+    if (blk_mismatches[id] > 0)
+      fail($sformatf("host reset %0d ns after a COMMIT's reg_ack: block %0d, started in the reset, %s (%0d labels)",
+                     delay_ns, id, "is labelled with neither the committed set nor the one before it",
+                     blk_mismatches[id]));
+  endfunction
 
   task automatic test_host_reset();
     int list;
     int first;
+    int short_list;
+    int tickets [3];
+    logic [31:0] status;
+    logic [31:0] data;
     longint assert_cycle;
     commit(650, 880, 1250);
+
+    // A short list first, so that STATUS shows list_short
+    short_list = new_list(1);
     list = new_list(1);
+    send_list(short_list, 100);
     send_list(list);
     first = send_field(1, 6, list);
     wait_started(first + 1, 20000);
@@ -2165,6 +2288,43 @@ module occ_tb;
     wait_started(first + 3, 20000);
     commit(500, 1400, 700);
     settle(20000);
+
+    // STATUS read raised during a host reset and served after it, then back to back. The core is
+    // quiet, so the copy of its snapshot is current.
+    expect_status(0, 1, 0, 0, 1'b1);
+    status = {16'(starts_since_reset), 8'(fields_since_reset), 8'h02};
+    for (int n = 0; n < 2; n++) begin
+      repeat (2) @(negedge host_clk);
+      host_rst_n = 1'b0;
+      note("host_rst_n asserted");
+      for (int read = 0; read < 3; read++)
+        tickets[read] = reg_push(1'b0, REG_STATUS, 32'h0, read > 0);
+      wait (reg_req);
+      repeat (2 + urange(9)) @(negedge host_clk);
+      host_rst_n = 1'b1;
+      threshold_event(cycle, cycle + THRESHOLD_LAG + 80, {T_DEFAULT, T_DEFAULT, T_DEFAULT});
+      staged = {T_DEFAULT, T_DEFAULT, T_DEFAULT};
+      note("host_rst_n released");
+      for (int read = 0; read < 3; read++) begin
+        reg_wait(tickets[read], data);
+        if (data != status)
+          fail($sformatf("STATUS read %0d after a host reset, raised during it: %h, expected %h", read, data, status));
+      end
+    end
+
+    // Host resets swept in 1 ns steps over the first three core cycles after a COMMIT's ack, one per
+    // block. Each block started in a reset is judged during the next try, once its labels are out.
+    list = new_list(2);
+    send_list(list);
+    first = send_field(2, 28, list);
+    wait_started(first, 20000);
+    for (int delay = 1; delay <= 26; delay++) begin
+      host_reset_in_commit(first + delay, delay);
+      if (delay > 1)
+        check_reset_block(first + delay - 1, delay - 1);
+    end
+    settle(20000);
+    check_reset_block(first + 26, 26);
   endtask
 
   task automatic test_mbist();
@@ -2228,12 +2388,22 @@ module occ_tb;
       fail($sformatf("MBIST status %h after start fell, expected zeros", status));
     mbist_start("second run", 1'b1);
 
-    // Core reset with enable and start still set: zeros during the reset, then a new run
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    mbist_quiet = 1'b0;
-    scoreboard_flush();
-    note("core_rst_n asserted after MBIST done");
+    // Core reset with enable and start still set, asserted while the TAP is in Capture-DR of a status
+    // read: zeros from that capture on, then a new run
+    fork
+      mbist_status(status);
+      begin
+        @(tap_capture_dr);
+        repeat (1 + urange(8)) @(negedge core_clk);
+        core_rst_n = 1'b0;
+        mbist_quiet = 1'b0;
+        scoreboard_flush();
+        note("core_rst_n asserted in Capture-DR after MBIST done");
+      end
+    join
+    if (status != '0)
+      fail($sformatf("MBIST status %h captured in a core reset asserted in Capture-DR, expected zeros (done %b)",
+                     status, done_bits(status)));
     repeat (4) @(posedge tck);
     mbist_status(status);
     if (status != '0)
