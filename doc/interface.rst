@@ -13,8 +13,9 @@ In this page, "in cycle t" means that a signal is high at the port or register
 output during cycle t and is sampled by the rising edge that ends cycle t. A
 register "loaded in cycle t" is loaded by the edge that ends t. A beat is a cycle in
 which ``load_valid`` and ``load_ready`` are both high, and an entry is a cycle in
-which ``cand_valid`` and ``cand_ready`` are both high. Figures use W = 32 (K = 12
-words per window row) unless they are given as formulas.
+which ``cand_valid`` and ``cand_ready`` are both high. The sender may lower valid
+and change the data while ready is low. Figures use W = 32 (K = 12 words per window
+row) unless they are given as formulas.
 
 Ports
 =====
@@ -245,7 +246,8 @@ its tag at ``load_tag[7w+6:7w]``.
      - 0: the word is ignored
    * - 5
      - window start
-     - first word of a window, written at index 0
+     - first word of a window, written at index 0. Optional where the index is
+       already 0.
    * - 4
      - field start
      - set on every valid word of the first beat of a field, and on no other beat
@@ -329,17 +331,19 @@ is as follows.
 
 A window-at-a-time order (eight words for one SRAM in a beat) works but takes eight
 cycles a beat. The fetch engine must send every block of a field in full. The
-outcome of a field cut short is not specified.
+outcome of a field cut short is not specified. A field is cut short when a field
+start arrives before all its blocks were sent.
 
 Fields
 ------
 
 The first beat of a field carries field start on every valid word, and all its
-field-start words carry the same field number in data bits 31:30. In the normal
-order that beat holds word 0 of the n-1 and n windows of all four lanes. The block
-whose windows began in that beat is the field's first block, and it carries that
-field number. Field numbers count up by one per field, modulo 4, on both the load
-and the candidate stream. A field-start beat always begins a new field.
+field-start words carry the same field number in data bits 31:30. The first beat
+of a field holds words of that field only. In the normal order that beat holds
+word 0 of the n-1 and n windows of all four lanes. The block whose windows began in
+that beat is the field's first block, and it carries that field number. Field
+numbers count up by one per field, modulo 4, on both the load and the candidate
+stream. A field-start beat always begins a new field.
 
 After a core reset, and after MBIST ends, the distributor accepts every beat and
 writes nothing until a beat with field start, which it takes normally.
@@ -392,9 +396,8 @@ address in the list SRAM.
    * - 16c+14
      - valid
    * - 16c+15
-     - spare, zero except in the first entry of a list
-   * - {31, 15} in the entry with ``cand_first``
-     - field number (bit 31 is the upper bit)
+     - spare, ignored. In the entry with ``cand_first``, bits 31 and 15 hold the
+       field number (bit 31 is the upper bit).
 
 Each of the two list SRAMs is EMPTY, FILLING, FULL or IN_USE. ``cand_ready`` is a
 register and is high unless the core is in reset, MBIST is on, or no list SRAM is
@@ -431,7 +434,8 @@ Field-number rule
 -----------------
 
 At the start of a field's first block the top compares the FULL list's field number
-with the field's, d = (list - field) mod 4.
+with the field's, d = (list - field) mod 4. When both lists are FULL, the one
+completed first is compared.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +452,7 @@ with the field's, d = (list - field) mod 4.
        FULL. The sticky flag ``field_dropped`` is set.
    * - d = 3 (list older)
      - the list is dropped (FULL becomes EMPTY) and the block waits for the next
-       list
+       list. A list already FULL is compared in the next cycle.
 
 For example, a core reset while the list for field 2 is being sent drops the rest
 of that list, and the correlator's next ``cand_first`` starts the list for field 3.
@@ -534,7 +538,7 @@ S = s + 2K + 3 (s + 27) for a start in cycle s, and pixel i = yW + x.
    * - successive starts
      - at least BLOCK_PERIOD (539) cycles apart
    * - ``load_ready`` and ``cand_ready`` after ``core_rst_n`` is released
-     - high within 4 core cycles
+     - high at the fourth rising edge of ``core_clk`` after ``core_rst_n`` rises
 
 Measured from the read that completes a pixel's window, the label register is
 loaded 9 + j cycles later, where j (0, 1 or 2) is the pixel's place among the
@@ -547,7 +551,9 @@ Register port
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 and keeps them until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly
 one cycle per transfer, and ``reg_rdata`` is valid in that cycle for reads. The
-number of cycles before the ack is not fixed. The block never acks in the cycle
+number of cycles before the ack is not fixed. A request raised in cycle t is acked
+in cycle t+2, except a COMMIT while a set is in flight, which is acked within 10
+host cycles after the core has taken that set. The block never acks in the cycle
 after an ack, so the host may present the next request right after, and a request
 still high in that cycle is a new request.
 
@@ -588,7 +594,7 @@ still high in that cycle is a new request.
      - STATUS
      - RO
      - see below
-     - 0
+     - 0 after a core reset
    * - others
      -
      -
@@ -672,16 +678,18 @@ logic behind it is in reset.
      - all ``core_clk`` logic: lanes, distributor, both lists (EMPTY), sequencer and
        block position, combiner, MBIST controllers, core threshold shadows
        (defaults), STATUS flags and counters. Labels in flight are lost.
-     - ``load_ready`` and ``cand_ready`` rise within 4 core cycles. Loads are
-       discarded until a field-start beat and entries until ``cand_first``. The
-       core asks the host side for the held set, which arrives within 32 core
-       cycles plus 8 host cycles, before any block can start (a list takes 510
-       entries).
+     - ``load_ready`` and ``cand_ready`` are high at the fourth rising edge of
+       ``core_clk`` after ``core_rst_n`` rises. Loads are discarded until a
+       field-start beat and entries until ``cand_first``. The core asks the host
+       side for the held set, which arrives within 32 core cycles plus 8 host
+       cycles, before any block can start (a list takes 510 entries).
    * - ``host_rst_n``
-     - register file: staged and held thresholds to 1024
-     - the defaults are sent to the core once and act like a COMMIT. The first
-       request after the release is served normally, and a request the host kept
-       raised through the reset is served then.
+     - register file: staged thresholds to 1024, port registers and the host side
+       of both handshakes. The STATUS copy keeps the core's values.
+     - the defaults are sent to the core once, and act like a COMMIT acked 3 host
+       cycles after the release. The first request after the release is served
+       normally, and a request the host kept raised through the reset is served
+       then.
    * - ``trst_n``
      - TAP to Test-Logic-Reset, IR to IDCODE, MBIST control bits cleared
      - the TAP follows TMS from the first rising edge of ``tck`` after ``trst_n``
@@ -732,8 +740,10 @@ it starts a list.
 TAP and MBIST
 =============
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-4'b0101. ``tdo`` changes on the falling edge of ``tck``.
+The TAP follows the IEEE 1149.1 TAP controller, instruction register, BYPASS and
+IDCODE. It has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are left to
+the chip's TAP. The instruction register has 4 bits and captures 4'b0101, and
+``tdo`` changes on the falling edge of ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -767,9 +777,11 @@ list SRAMs) MBIST_STATUS holds:
    * - Bits
      - Field
    * - 13j+8 : 13j
-     - ``fail_addr``, first failing address
+     - ``fail_addr``, the address of the first failing read in March C- order
    * - 13j+10 : 13j+9
-     - ``fail_mem``, failing macro (lowest index on a tie)
+     - ``fail_mem``, in a lane the field role of the failing SRAM (0 = n-1 to
+       3 = n+2), in controller 4 list SRAM 0 or 1. The lowest index is logged when
+       several fail in the same read.
    * - 13j+11
      - ``fail``
    * - 13j+12
@@ -787,20 +799,22 @@ A run goes as follows:
 
 1. Load IR with MBIST_CTRL and update the DR with enable = 1, start = 0. The core
    holds the functional SRAM enables and clock-gate requests low, raises
-   ``BIST_EN`` and opens the SRAM clock gates. ``load_ready`` and ``cand_ready`` go
-   low and the datapath is cleared as on a core reset.
+   ``BIST_EN`` and opens the SRAM clock gates. ``load_ready`` and ``cand_ready``
+   are low within 8 core cycles of the Update-DR, and the datapath is cleared as
+   on a core reset.
 2. Set start = 1, in the same update or a later one. A start that is already high
    when the SRAM clocks open begins the run then. All five controllers run March C-
    from address 0: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with
-   all-zero and all-one words, about 5,200 core cycles.
+   all-zero and all-one words. ``done`` is set within 5,200 core cycles of the
+   Update-DR that sets start.
 3. Load IR with MBIST_STATUS and shift out 65 bits until all five done bits are
    set. The results hold while start stays high.
 4. Load IR with MBIST_CTRL and update with 2'b00. The controllers return to idle,
    and the core closes the clock gates, lowers ``BIST_EN`` and then releases the
-   functional enables.
+   functional enables. ``load_ready`` and ``cand_ready`` rise again within 20 core
+   cycles of the Update-DR.
 
-After MBIST, ``load_ready`` and ``cand_ready`` rise again once the core sees
-enable low, and loads and entries are discarded until a field start and
+After MBIST, loads and entries are discarded until a field start and
 ``cand_first``. STATUS flags and counters and the threshold shadows are kept.
 
 .. list-table::
@@ -823,8 +837,10 @@ enable low, and loads and entries are discarded until a field start and
      - the run begins once the entry sequence has opened the SRAM clocks
    * - ``core_rst_n`` during a run
      - the controllers are reset at once, without the exit sequence. If enable
-       and start are still set after the release, MBIST is entered again and a
-       new run begins from address 0.
+       and start are still set after the release, ``load_ready`` and
+       ``cand_ready`` may be high for up to 4 core cycles before MBIST is entered
+       again, and what they accept then is discarded. A new run then begins from
+       address 0.
    * - ``test_mode`` high
      - MBIST is held off
 
@@ -832,7 +848,8 @@ Scan and test
 =============
 
 ``test_mode`` opens every clock gate, bypasses the reset synchronizers and holds
-MBIST off. The tester holds ``core_rst_n`` and ``host_rst_n`` high while shifting.
+MBIST off. Apart from these, the function is unchanged under ``test_mode``. The
+tester holds ``core_rst_n`` and ``host_rst_n`` high while shifting.
 There are 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, eight through each
 lane. The TAP is not scanned.
 

@@ -226,12 +226,13 @@ Clocks, resets and modes
      - 100 ns (10 MHz)
      - TAP
 
-The three clocks are mutually asynchronous. Each domain has its own active-low
-reset, asserted asynchronously. ``core_rst_n`` and ``host_rst_n`` are released
-through reset synchronizers (``occ_reset_sync``), bypassed by ``test_mode``.
-``trst_n`` is released asynchronously at the TAP, with its release timed against
-``tck``, because IEEE 1149.1 has the TAP follow TMS from the first rising edge after
-TRST* rises.
+Each clock may run at its rated period or slower, at any phase and drift against
+the others, with ``core_clk`` no slower than ``host_clk``. Each domain has its own
+active-low reset, asserted asynchronously. ``core_rst_n`` and ``host_rst_n`` are
+released through reset synchronizers (``occ_reset_sync``), bypassed by
+``test_mode``. ``trst_n`` is released asynchronously at the TAP, with its release
+timed against ``tck``, because IEEE 1149.1 has the TAP follow TMS from the first
+rising edge after TRST* rises.
 
 Thresholds cross from ``host_clk`` to ``core_clk`` as held data with a four-phase
 handshake, and the three thresholds travel as one set committed by one write.
@@ -338,21 +339,50 @@ Scan
 ====
 
 There are 32 chains, eight through each lane. Chain i enters at ``scan_in[i]`` on
-the south edge, passes through top flops in the west column, enters lane i/8 at its
-``scan_in[i mod 8]`` on the lane's west edge, runs east and back inside the lane,
-leaves at ``scan_out[i mod 8]``, also on the west edge, and returns through top
-flops to ``scan_out[i]``. Both legs use the west column, because the east column
-has too few flops beside the outer lanes for the hop rule (there are only the 42
-error-register bits beside each lane). The lane stitches its own eight chains,
+the south edge, passes up through top flops in the west column and enters lane i/8
+at its ``scan_in[i mod 8]`` on the lane's west edge. It runs east and back inside
+the lane, leaves at ``scan_out[i mod 8]``, also on the west edge, and returns
+through more top flops to ``scan_out[i]``. The lane stitches its own eight chains,
 balanced within the lane, and the top stitches the 32 top segments around them.
+The way back takes one of three routes:
+
+* chains 0 to 13 continue up the west column, run east along the north band under
+  the list SRAMs and come down the east column,
+* chains 14 to 18 go up the west column to beside ``u_lane0``, and chains 24 to 29
+  to beside ``u_lane2``, and turn back down it,
+* chains 19 to 23, 30 and 31 return straight down the west column.
+
+``scan_out[0]`` to ``scan_out[13]`` sit close together on the south edge under the
+east column. All of ``scan_in`` and ``scan_out[14]`` to ``scan_out[31]`` sit on the
+south edge under the west column, with ``scan_en`` and ``test_mode`` just east of
+them. The chain ordering may trade the places of two scan inputs, or of two scan
+outputs under the same column, so that every leg ends within a hop of its own
+port.
+
+Each chain holds its lane chain and about a 32nd of the top's scan flops, and all
+32 are within 2% of one another in length. The north band and the east column hold
+more scan cells than the eight chains of ``u_lane0`` can take within that limit,
+so six chains of ``u_lane1`` return that way too, and the turning chains take up
+the cells of the west column above their own lanes.
 
 Chains are ordered by placement with no hop over 200 um. A leg passing a lane
-therefore needs a scan cell in every 200 um slice, about four per lane height. The
-floorplan check counts, for each 200 um slice of the west column, the chain legs
-that pass against the scan cells there. A lockup latch ends every segment whose
-next flop is on another clock tree: each lane's chain outputs, each top segment
-that feeds a lane, and every change between ``core_clk`` and ``host_clk`` flops in
-the top. The TAP and its registers are not scanned.
+therefore needs a scan cell in every 200 um slice, about four per lane height, and
+every slice of a column or band must hold a scan cell for each leg that passes it.
+The west column carries all 32 ways in and every way back for at least part of its
+length, and its staging registers line the west edge of every lane. The north band and the
+east column carry the ways back of chains 0 to 13. Where a slice holds fewer cells
+than the legs that pass it plus a margin, the ordering moves the nearest registers
+into it, by at most 250 um (1.5 mm for the register file's registers on the 40 ns
+``host_clk``). Synchronizers, the read registers at the list SRAM pins and the combiner's
+registers are not moved. The order is taken on the legalized places at a hop
+limit of 190 um or less, to leave room for later repair moves. The floorplan check
+counts, for each 200 um slice of the west column, the chain legs that pass against
+the scan cells there.
+
+A lockup latch ends every segment whose next flop is on another clock tree: each
+lane's chain outputs, each top segment that feeds a lane, and every change between
+``core_clk`` and ``host_clk`` flops in the top. The TAP and its registers are not
+scanned.
 
 Floorplan
 =========
@@ -369,12 +399,10 @@ north. The top's logic sits in four regions:
 * a south band with the TAP, the MBIST result collection and the scan and test
   ports.
 
-The load pins and the input stage sit at the south end of the west edge. The input
-stage then lies beside lane 3 and the staged words for lanes 0 to 2 pass it, so
-there are flops for the 48 chain legs (24 chains through lanes 0 to 2, two legs
-each) that pass lane 3. We recount the scan cells per 200 um slice before the pins
-are fixed. Channels between lanes carry only a few test and control nets and are
-at most 25 um wide.
+The load pins and the input stage sit at the south end of the west edge, beside
+lane 3. The staged words for lanes 0 to 2 pass the input stage, so the column
+beside lane 3 holds flops for the chain legs that pass that lane. Channels between
+lanes carry only a few test and control nets and are at most 25 um wide.
 
 Inside a lane the four SRAMs form two strips. Fields n-1 and n lie along the north
 edge in R0 with pins facing south, and fields n+2 and n+1 along the south edge in
@@ -539,7 +567,7 @@ Budgets
      - lane 1.50% of cell area (run lane-5)
    * - scan
      - 32 chains within 2%, no hop over 200 um, lockups
-     - lane 709 to 711 a chain, hops up to 174 um (run lane-5, check_floorplan); top 734 to 747, hops up to 2,762 um (open, run top-10)
+     - lane 709 to 711 a chain, hops up to 174 um (run lane-5, check_floorplan); top 788 to 804 a chain (1.99% apart), hops up to 180.2 um on the final database (run top-26)
    * - lane outline
      - 2.5:1 at 52% utilization
      - 2116.8 x 846.72 um, 52.6% (run lane-3)

@@ -142,8 +142,10 @@ text.append(
     "j = 4. Capture loads ``done`` through a synchronizer into the ``tck`` domain, and the "
     "other fields only where ``done`` is set, so a controller that is not done reads as zeros.\n")
 text.append(table(["Bits", "Field"], [
-    ["13j+8 : 13j", "``fail_addr``, first failing address"],
-    ["13j+10 : 13j+9", "``fail_mem``, failing macro (lowest index on a tie)"],
+    ["13j+8 : 13j", "``fail_addr``, the address of the first failing read in March C- order"],
+    ["13j+10 : 13j+9", "``fail_mem``, in a lane the field role of the failing SRAM (0 = n-1 to 3 = n+2), "
+                       "in controller 4 list SRAM 0 or 1. The lowest index is logged when several fail in "
+                       "the same read."],
     ["13j+11", "``fail``"],
     ["13j+12", "``done``"],
 ]))
