@@ -2198,6 +2198,42 @@ module occ_tb;
     commit_in_core_reset(0, 400, 1900, 600);
     commit_in_core_reset(1, 1800, 500, 2200);
     commit_in_core_reset(2, 700, 1300, 350);
+
+    // Core resets while the core acknowledges a set it has taken
+    core_reset_in_handshake(3, 0, 1200, 450, 1700);
+    core_reset_in_handshake(0, 3, 650, 2000, 900);
+    core_reset_in_handshake(1, 5, 1600, 800, 300);
+    core_reset_in_handshake(2, 7, 500, 1500, 1100);
+  endtask
+
+  // A COMMIT is acked, and delay core cycles after the host has sampled the core's acknowledge of that
+  // set, the core is reset for 150 host cycles. The core had taken the set, so a COMMIT during the reset
+  // is acked as usual, and the core uses that COMMIT's set after the release. The reset falls while the
+  // core still holds its acknowledge high.
+  task automatic core_reset_in_handshake(input int field, input int delay, input int t0, input int t1, input int t2);
+    int list;
+    longint acked;
+    commit(t2, t0, t1);
+    acked = reg_acked_host[reg_issued - 1];
+    wait (host_cycle == acked + 2);
+    repeat (delay) @(negedge core_clk);
+    fork
+      core_reset_pulse(690);
+      begin
+        wait (!core_rst_n);
+        void'(reg_push(1'b1, REG_THRESH0, t0));
+        void'(reg_push(1'b1, REG_THRESH0 + 1, t1, 1'b1));
+        void'(reg_push(1'b1, REG_THRESH0 + 2, t2, 1'b1));
+        commit_staged(1'b1);
+        if (core_rst_n)
+          fail($sformatf("COMMIT in a core reset asserted %0d core cycles after the previous set was acknowledged %s",
+                         delay, "is acked only after the release"));
+      end
+    join
+    list = new_list(field);
+    send_list(list);
+    void'(send_field(field, 1, list));
+    settle(3000);
   endtask
 
   // Host reset delay_ns after a COMMIT's reg_ack rises, held until block id is being labelled. The block
