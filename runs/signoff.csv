@@ -12,7 +12,7 @@ occ_lane,period_ns,8.695
 occ_lane,power_mw,52.8943
 occ_lane,setup_slack_ns,0.055177
 occ_lane,synth_cells,27226
-occ_lane,timed_endpoints,49512
+occ_lane,timed_endpoints,55185
 occ_lane,wire_length_um,2.35474e+06
 occ_top,bench_cycles,6724
 occ_top,bench_mbist_cycles,7073
