@@ -41,6 +41,17 @@ occ::spread_line [lrange $thresholds 12 end] [list [expr { $lane_east + 54.0 }] 
   [list [expr { $lane_east + 54.0 }] [expr { [occ::um [[[$block findInst u_lane2] getBBox] yMax]] - 150.0 }]]
 puts "spread: [llength $thresholds] threshold registers beside u_lane2 and u_lane3, 12 of them by the scan outputs"
 
+# The register file's held thresholds in the same line beside u_lane1 and
+# u_lane0, where the chains down the east column need more cells than the
+# error registers. They load only on a COMMIT, on the 40 ns host_clk, and the
+# core takes them through its synchronized request, so the longer wires cost
+# no cycle. Left to the placer they gather by the register port in the north.
+set lane1 [[$block findInst u_lane1] getBBox]
+set held [occ::scan_cells {^u_reg_file\.held_thresholds}]
+occ::spread_line $held [list [expr { $lane_east + 54.0 }] [expr { [occ::um [$lane1 yMin]] + 100.0 }]] \
+  [list [expr { $lane_east + 54.0 }] [expr { [occ::um [$lane0 yMax]] - 100.0 }]]
+puts "spread: [llength $held] held threshold registers beside u_lane1 and u_lane0"
+
 # Registers west of u_list0 into the corner above the west end of u_lane0,
 # which the placer leaves empty, so that the chains turning from the west
 # column into the north band have a scan cell within reach
