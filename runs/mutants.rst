@@ -447,3 +447,32 @@ flow as run lane-6): ``signoff run signoff/occ_lane.toml --only gatesim -j 4`` p
 items in 188 s, so the SRAM checks stay quiet on the lane's final netlist. The top's gatesim has
 not been run with this testbench: no final netlist of the top stood on the machine when it was
 added (the make signoff run had not reached it).
+
+Mended RTL of commit 1511c45
+============================
+
+The repairs across resets changed the text of ``occ_reg_core``, and the draw now takes a new
+mutant there. With the bench of commit e54cd5a (CI's test command, clean clone), the top caught
+28 of 30 drawn over all modules and 20 of 20 in control logic (2 proved equivalent), with
+coverage at 99.7% of lines (931 of 934) and 98.8% of branches (408 of 413). The survivors are
+top 4, the proved ``buffer_written`` above, and a new one:
+
+.. code-block:: text
+
+   survivor 12 (all): rtl/occ_reg_core.sv:42: u_reg_core.commit_ack is never reset
+
+The mutant drops the flip-flop's asynchronous reset, but the flip-flop keeps its clock and its
+next-state logic. During a core reset the request synchronizer before it is held at 0, so
+``commit_ack`` falls at the first ``core_clk`` edge of the reset instead of at its assertion. The
+host then sees the handshake close up to one core cycle later, and a COMMIT that waits on it may
+be acked one host cycle later. The interface fixes no ack cycle for such a COMMIT, only a bound of
+10 host cycles after the core has taken the set, so no test drawn from it can tell the two apart.
+It stays a survivor, listed in the README.
+
+Commit 544298d added four tries to the ``core_reset`` run for this register: a core reset while
+the core still acknowledges a set it has taken, with a COMMIT in the reset that must be acked in
+the reset. Its message says that they catch the command's survivor. They catch a different change,
+made by hand in the RTL, that leaves ``commit_ack`` out of the reset branch so that it holds its
+value through the whole reset (the tries at 0, 3 and 5 core cycles failed on it). The command's
+mutant, rerun with ``+signoff_mutant=12`` on the ``core_reset`` run, passes them. The tries stay in
+the bench, since they check a rule of the interface that no other run reached.
