@@ -60,6 +60,11 @@ The ``scan_en`` figures (``runs/excerpts/occ_lane_9_scan_en.txt``) are from ``re
 with ``constraints/occ_lane/capture.sdc``, a reading for this record and no check. At the slow corner the tree is an input buffer and seven
 levels of ``buf_1`` fanout buffers, 4.5 ns from the port to the farthest ``SCE`` pin.
 
+The project's own scripts for the lane pass on this database: the scan shift simulation
+(``tests/scan_shift/run.sh occ_lane``, 8 chains, 810 cycles), the floorplan check on the final
+database (chains 708 to 710 flops, 0.28% apart, longest hop 166.1 um) and the targets check (618
+hold buffers, 1.50% of cell area).
+
 Not run here: the lane's bench, gatesim, coverage and mutants with the bench of commit 544298d,
 which adds four core-reset tries at the top (CI's test command runs the bench, coverage and
 mutants at both levels on RTL).
