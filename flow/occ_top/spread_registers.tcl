@@ -52,6 +52,22 @@ occ::spread_line $held [list [expr { $lane_east + 54.0 }] [expr { [occ::um [$lan
   [list [expr { $lane_east + 54.0 }] [expr { [occ::um [$lane0 yMax]] - 100.0 }]]
 puts "spread: [llength $held] held threshold registers beside u_lane1 and u_lane0"
 
+# The core reset synchronizer and the test mux after it halfway up the west
+# column, by the channel between u_lane1 and u_lane2. Its output goes to
+# every lane's core_rst_n pin, halfway up each lane's west edge, and the
+# lanes need it 2 ns before their clock pin: left to the placer beside the
+# reset port at the south end, it reached u_lane0 through 3.4 ns of wire.
+set lane2 [[$block findInst u_lane2] getBBox]
+set reset_y [expr { ([occ::um [$lane1 yMin]] + [occ::um [$lane2 yMax]]) / 2.0 }]
+set reset_driver [[[[[$block findInst u_lane0] findITerm core_rst_n] getNet] getFirstOutput] getInst]
+$reset_driver setLocation [occ::dbu [expr { $lane_west - 24.0 }]] [occ::dbu $reset_y]
+set k 0
+foreach inst [lsort -command occ::compare_names [occ::scan_cells {^u_core_reset\.}]] {
+  $inst setLocation [occ::dbu [expr { $lane_west - 60.0 - 20.0 * $k }]] [occ::dbu $reset_y]
+  incr k
+}
+puts "spread: [$reset_driver getName] and $k reset synchronizer registers halfway up the west column"
+
 # Registers west of u_list0 into the corner above the west end of u_lane0,
 # which the placer leaves empty, so that the chains turning from the west
 # column into the north band have a scan cell within reach
