@@ -285,3 +285,27 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 28,615 / 518,354 um2 as placed; hold buffers 6.19% of cell area
      - `make-signoff <make-signoff.rst>`__; ``runs/excerpts/occ_top_26_signoff.txt``,
        ``runs/excerpts/occ_top_26_signoff_2.txt``
+   * - lane-9
+     - 9d9c4b9 (flow), sign-off at 03950aa
+     - lane
+     - rebuilt to GDS and views (byte for byte run lane-8); whole sign-off with ``scan_en`` timed
+       in capture: SIGNOFF PASS, 29 checks
+     - +0.055 (sign-off)
+     - 0 (sign-off)
+     - +0.064 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 27,226 synthesized / 672,671 um2
+     - `lane-9 <lane-9.rst>`__; ``runs/excerpts/occ_lane_9_signoff.txt``,
+       ``runs/excerpts/occ_lane_9_scan_en.txt``
+   * - top-27
+     - RTL 1511c45, constraints 16eddd3, flow e54cd5a
+     - top
+     - global placement (scan order refitted), clock tree, global route with no overflow; then in detailed routing at the last record
+     - -0.466 (global route, flow)
+     - \-
+     - +0.051 (global route, flow)
+     - 0
+     - \-
+     - 27,226 / 493,007 um2 at global route
+     - `top-27 <top-27.rst>`__

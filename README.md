@@ -13,59 +13,38 @@ classifier, the register port, the TAP and an MBIST controller.
 
 ![occ_top, routed with the four lanes as abstracts (run top-24: run top-22 after the final mend, signed off before run top-26)](runs/img/occ_top_top24_final.png)
 
-![occ_top as the committed flow builds it (run top-26, variant eco2, signed off)](runs/img/occ_top_top26_final.png)
+![occ_top, the last signed-off top (run top-26, variant eco2, RTL of commit 011a026)](runs/img/occ_top_top26_final.png)
 
-Sign-off stands as follows. `occ_lane` gave SIGNOFF PASS on the database of run lane-5 (flow of
-commit c08e130; record in `runs/lane-5.rst`, excerpt in `runs/excerpts/occ_lane_signoff.txt`),
-again on a rebuild of the same flow (run lane-6), and again on that database with the top's RTL
-at its freeze (run lane-7). `occ_top` went through its whole sign-off on run top-20, the routed
-database of run top-19 after the final ECO (`flow/occ_top/final_eco.tcl`, `final_antenna.tcl`,
-`final_timing.tcl`), and gave SIGNOFF PASS with 30 checks passed (flow of commit 566f158, RTL
-of commit 011a026; record in `runs/top-20.rst`, figures in `runs/signoff.csv`). Run top-23, run top-20's
-database after a strict antenna round (`flow/occ_top/strict_antenna.tcl`, commit 4928e4b), gave
-SIGNOFF PASS with 31 checks passed (`runs/top-23.rst`), but its scan chains hop up to 2,750 um.
-Before it, run top-24 was signed off (`runs/top-24.rst`): the scan order that moves
-registers into the narrow places the chains pass (run top-22, `runs/top-22.rst`), routed and
-through the final ECO, then the final mend (`flow/occ_top/final_mend.tcl`, variant `eco2`, flow
-of commit ca69759), which answers the three groups that the eco variant's sign-off failed. It
-gave SIGNOFF PASS with 30 checks passed; setup is met by 0.134 ns and hold by 0.024 ns
-(excerpt in `runs/excerpts/occ_top_24_signoff.txt`, figures recorded in `runs/signoff.csv`). Its
-chains are 791 to 804 flops (1.62% apart) with hops up to 199.3 um, and the project's own checks
-that the sign-off command does not make pass on it (see [Status](#status)).
+**RTL: commit 1511c45.** It is the freeze of commit 011a026 with four repairs across resets:
+a COMMIT during a core reset is acked in the reset (the core's resend request is raised only
+after the release), a STATUS read just after a host reset returns the core's values (the
+status copy has no reset), a host reset no longer changes the held thresholds while the core may
+load them (they take the defaults as the request is raised), and a core reset clears at once the
+MBIST done that the TAP captures. All four are in the top's modules. The bench checks each of them
+and fails on the RTL before commit 1511c45 (commits c7e594c and 544298d). The capture mode of
+both levels now leaves `scan_en` free, so that its tree is timed against its budget at both
+corners (commit 16eddd3).
 
-Run top-24 cannot be rebuilt from the committed flow (its fence groups were filled in an order
-that followed memory addresses; commit b08f226 sorts them by name, and from then on the top
-repeats byte for byte at its pinned thread counts). **The database signed off now is run top-26,
-the top that the committed flow builds** (`runs/make-signoff.rst`, attempt 4): `make signoff`
-from a clean checkout of commit bbe270e on this machine, resumed across sessions in the same
-clone (at commits f7457fe, f4c4f86 and 9762417; no stage script changed after f4c4f86), repeated
-run top-25's layout figure for figure through the final ECO's rounds, and then ran the final mend
-of commit f4c4f86, which reads the constraints again after its clock mend. Its first sign-off
-(run by hand at `-j 12` when `make signoff` reached it, since the DRC deck takes 93 minutes here)
-passed 29 checks and failed the record check alone, on one figure: 1,536 excepted endpoints
-against the 1,552 that `runs/signoff.csv` held from run top-24. The file was renewed with run
-top-26's figures (`--only exceptions,slack,routing,size --record`), and the whole sign-off, run
-again on the same database, gave **SIGNOFF PASS with 30 checks passed** (94 min 36 s): setup
-+0.057 ns and hold +0.058 ns over every mode and corner, DRC (5,662 s), LVS 11 of 11, antenna,
-IR drop, gatesim 24 of 24 with the interrupted-block bench, mutants, coverage, record 19 of 19
-(excerpt `runs/excerpts/occ_top_26_signoff_2.txt`, picture `runs/img/occ_top_top26_final.png`);
-a third whole run with `--record` passed too and wrote all of run top-26's figures to `runs/signoff.csv`.
-The project's own scripts pass on it: flat timing in all 8 mode and corner runs (setup
-+0.055 ns, hold +0.210 ns slow and +0.061 ns fast), the scan shift of both levels (32 chains,
-904 cycles), the four-state check, the floorplan and targets checks on the final database (chains 788 to 804 flops,
-1.99% apart, longest hop 180.2 um; hold buffers 6.19% of cell area), and the stricter antenna
-deck (10 gates between 200 and 220, none above).
+**`occ_lane` is signed off on this RTL** (run lane-9, `runs/lane-9.rst`): the committed flow
+rebuilt it byte for byte as run lane-8, and the whole sign-off, with `scan_en` timed in capture,
+gave SIGNOFF PASS with 29 checks passed (setup +0.055 ns, hold +0.064 ns, `scan_en` in capture
++32.4 ns setup and +0.35 ns hold; excerpt `runs/excerpts/occ_lane_9_signoff.txt`).
 
-**RTL freeze: commit 011a026.** The RTL under `rtl/` has not changed since the retimed load
-path, and every later change is to the flow, the constraints or the testbench. The gate-level
-bench of run top-19 had failed from one random power-up state, and the RTL bench at 9 of 30. The
-cause was in simulation, not in the design: Verilator applies an asynchronous reset on an edge, or
-at a clock edge while the reset is low, so a synchronised reset that started at 0 gave no edge, and
-flops behind a clock gate that started closed kept their random state into the first blocks. The
-testbench now applies a second reset at power-up, from a state in which every synchronised reset
-is high, and begins its output checks once that reset has acted (commit df33e96). All twelve runs
-then pass at 30 random power-up seeds on RTL (360 runs), and the sign-off command's gate-level
-bench passes on run top-19's netlists from every start.
+**`occ_top` is not signed off on this RTL.** Run top-27 builds it from the mended RTL with the
+committed flow (`runs/top-27.rst`). Its first try stopped in the scan order, since the placer
+gathered the register file's held thresholds in the north and left the east column beside
+`u_lane0` without the cells that the chains need; the flow now spreads them there (commit
+e54cd5a), and the order passes. A second try stopped at global route, where the placer had left the core reset synchronizer at the south end, 2.3 mm from `u_lane0`'s reset pin (setup -1.7 ns after the tree); the flow now places it halfway up the west column (commit 67aa457). The third try routed globally with no overflow and setup at -0.466 ns after the stage's repair (the flow's estimate, on the load router's address registers as on earlier runs), and went on into detailed routing; the flow was in detailed routing at the last record (runs/top-27.rst).
+
+The last signed-off top is run top-26, on the RTL of commit 011a026, without the four repairs
+and without `scan_en` timed in capture (`runs/make-signoff.rst`, attempt 4: `make signoff` from a
+clean checkout of commit bbe270e, resumed across sessions, its top's sign-off run by hand). Its
+whole sign-off gave SIGNOFF PASS with 30 checks passed (setup +0.057 ns, hold +0.058 ns, DRC
+5,662 s, LVS 11 of 11, record 19 of 19; excerpt `runs/excerpts/occ_top_26_signoff_2.txt`,
+picture `runs/img/occ_top_top26_final.png`), and the project's own scripts passed on it. Its
+figures stand in the table below as those of the last signed-off top. Earlier signed-off tops
+(runs top-20, top-23 and top-24) are recorded in `runs/`. The final mend's list of clock buffers (`flow/occ_top/clock_mend.txt`) names `clkbuf_2_3_0_host_clk`, which run top-27's tree has too.
+
 
 ## Targets and measured results
 
@@ -73,21 +52,21 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off; top, run top-26 (the top that the committed flow builds, final mend of f4c4f86): +0.057 ns setup, +0.058 ns hold at sign-off (whole run, SIGNOFF PASS), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.055 ns, hold +0.210 ns slow and +0.061 ns fast; earlier runs at sign-off: top-24 +0.134 / +0.024 ns (flat +0.055, +0.071, +0.024), top-23 +0.092 / +0.072, top-25 missed hold by 0.159 ns at two port registers; on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold in flat timing (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226 (the same lane figures); top-26, 9762417, sign-off again at b9e8bb6 (`runs/make-signoff.rst`); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f |
-| throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83 and 011a026 |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off (run lane-9 on the current RTL, with `scan_en` timed in capture: +32.4 ns setup, +0.35 ns hold at the fast corner); top, not yet on the current RTL (run top-27: -0.466 ns setup after the global route stage's repair, flow's estimate); the last signed-off top, run top-26 on the RTL of 011a026 (final mend of f4c4f86): +0.057 ns setup, +0.058 ns hold at sign-off (whole run, SIGNOFF PASS), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.055 ns, hold +0.210 ns slow and +0.061 ns fast; earlier runs at sign-off: top-24 +0.134 / +0.024 ns (flat +0.055, +0.071, +0.024), top-23 +0.092 / +0.072, top-25 missed hold by 0.159 ns at two port registers; on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold in flat timing (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226; lane-9, 03950aa (the same lane figures); top-27, e54cd5a; top-26, 9762417, sign-off again at b9e8bb6 (`runs/make-signoff.rst`); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f |
+| throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83, 011a026 and 1511c45 (CI at e54cd5a) |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 and top-26 sign-off |
 | cells, lane | about 17,000 planned | 27,226 synthesized, 37,268 as placed at the end (5,673 flops) | lane-5 |
-| cells, top | about 10,000 planned | 17,246 synthesized; 28,615 as placed at the end (lanes and SRAMs as instances; top-24: 28,732) | top-26 |
+| cells, top | about 10,000 planned | 17,239 synthesized on the current RTL (top-27); top-26: 17,246 synthesized, 28,615 as placed at the end (lanes and SRAMs as instances; top-24: 28,732) | top-27, e54cd5a; top-26 |
 | lane utilization | 52% | 52.6% at global placement | lane-5 |
 | lane shape | about 2.5:1 | 2116.8 x 846.72 um (2.50:1) | lane-2 |
 | channels between lanes | at most 25 um | 15.1 um | top-10, top-18, top-19; top-24 and top-26 (`scripts/check_floorplan.tcl` on the final database) |
 | global-route overflow, top | none | 0 after the clock tree (was 14,646 in top-12); top-22: 0, 4.44 m of wire; top-26: 0, 4.08 m of wire at sign-off | top-18, top-19, top-22, top-26 |
-| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 166.1 um on the final database (174.3 um at global placement); top: 788 to 804 flops (1.99%), longest hop 180.2 um on the final database (`make check-floorplan-final`; at global placement, before the top stitches its chains again: 793 to 804, 181.7 um; top-24: 791 to 804, 1.62%, 199.3 um; the signed-off runs top-20 and top-23 hopped up to 2,750 um); shift simulation passes through all 32 chains on the final netlists of both levels (top: 904 cycles) | lane-5, and lane-8's database; top-26, 9762417; top-24, ca69759 |
+| scan | 32 chains within 2%, hops at most 200 um | lane: 708 to 710 flops, longest hop 166.1 um on the final database (174.3 um at global placement); top-27 at global placement, as stitched: 793 to 804 flops (1.37%), longest hop 180.6 um; top-26: 788 to 804 flops (1.99%), longest hop 180.2 um on the final database (`make check-floorplan-final`; at global placement, before the top stitches its chains again: 793 to 804, 181.7 um; top-24: 791 to 804, 1.62%, 199.3 um; the signed-off runs top-20 and top-23 hopped up to 2,750 um); shift simulation passes through all 32 chains on the final netlists of both levels (top: 904 cycles) | lane-5, and lane-8's database; top-27, e54cd5a; top-26, 9762417; top-24, ca69759 |
 | static IR drop | lane 0.3%, top 1.3% | lane passes at sign-off; top 0.75% on VSS, 0.59% on VDD (8.96 and 7.13 mV), fed at the six TopMetal2 taps per rail (top-24: 0.71%, 0.62%) | lane-5; top-26 sign-off |
 | hold buffers | under 10% of cell area | lane 1.50% (618 delay cells); top 6.19% (1,959 cells; top-24: 6.14%) | lane-5, top-26, `scripts/check_targets.tcl` |
 | DRC, LVS, antennas | clean | lane clean; top: the kit's deck clean (5,662 s), LVS 11 of 11, no net over the antenna ratio at sign-off; the stricter antenna deck (`tests/antenna_strict`, the lanes' edge and the SRAMs' own gates counted) marks 10 gates between 200 and 220 and none above 220 (top-24: 6) | lane-5; top-26 |
-| mutants, coverage | bars of the sign-off command | pass at both levels: lane 28/30 and 20/20, top 29/30 and 20/20, with the SRAM pin checks and the threshold blocks of the bench (before them: lane 27/30 and 17/20, top 26/30 and 19/20); lane 100% of lines and branches, top 99.7% of lines and 98.8% of branches; of the three survivors, top 4 and lane 8 are proved to change no output at the ports (`tests/mutant_proof`), and lane 3 is proved in part: k-induction (4 s) shows that the two sequencers' outputs are equal and that no window holding a valid pixel reads a word that only one copy wrote, while the step from such words to equal errors is argued in the miter, not proved (earlier data-path miters were undecided after hours) | `runs/mutants.rst`: bench of commit dafed22, RTL 011a026; proofs of commit 3344956, lane 3's of commit 375b504; the same figures with the interrupted-block sequences of commit c8c2e78 (`--only` run, gate level on the lane only) |
+| mutants, coverage | bars of the sign-off command | pass at both levels on the current RTL: lane 28/30 and 20/20, top 28/30 and 20/20 (on the RTL of 011a026: top 29/30; before the SRAM pin checks and the threshold blocks of the bench: lane 27/30 and 17/20, top 26/30 and 19/20); lane 100% of lines and branches, top 99.7% of lines (931 of 934) and 98.8% of branches; of the four survivors, top 12 (`u_reg_core.commit_ack` without its reset, which still falls at the first clock edge of a core reset) shifts a waiting COMMIT's ack by at most a host cycle, which the interface leaves open, and no test from the specification can catch it (`runs/mutants.rst`); top 4 and lane 8 are proved to change no output at the ports (`tests/mutant_proof`), and lane 3 is proved in part: k-induction (4 s) shows that the two sequencers' outputs are equal and that no window holding a valid pixel reads a word that only one copy wrote, while the step from such words to equal errors is argued in the miter, not proved (earlier data-path miters were undecided after hours) | CI at e54cd5a (RTL 1511c45); `runs/mutants.rst`: bench of commit dafed22, RTL 011a026; proofs of commit 3344956, lane 3's of commit 375b504; the same figures with the interrupted-block sequences of commit c8c2e78 (`--only` run, gate level on the lane only) |
 
 ## Building and testing
 
@@ -138,24 +117,25 @@ verdict, where it must fail.
 
 ## Status
 
-Closed: full-size RTL of both levels, frozen at commit 011a026; the testbench's twelve runs on RTL
-and on the synthesized and final netlists of both levels; coverage and mutants at both levels;
-`occ_lane` signed off (SIGNOFF PASS, runs lane-5 to lane-8; lane-8 built by `make signoff` from a
-clean checkout of commit b08f226, and signed off again with the testbench of commit a6fc0a6);
-`occ_top` signed off (SIGNOFF PASS, run top-26, built by the committed flow from a clean checkout
-of commit bbe270e, resumed at f7457fe, f4c4f86 and 9762417: the scan order within 200 um and 2%,
-the final ECO and the final mend; earlier run top-24 of commit ca69759, which the committed flow
-does not rebuild, and runs top-20 and top-23 with the old order); on run top-26 the scan shift
-simulation, the four-state check, the floorplan and scan check on the final database, the targets
-check and the stricter antenna deck pass, and so does flat timing across the hierarchy in all 8
-mode and corner runs; the top's hand-off views (`make top-views`: LEF and a Liberty view per
-corner, one corner a session) written from run top-26's database by `make signoff`, and the test
-description of both levels (`doc/test_description.rst`, `doc/test_description_top.rst`, from
-`make test-description` on run top-26's netlists and the lane of attempt 4, which repeats run
-lane-8).
+Closed: full-size RTL of both levels (frozen at commit 011a026, then mended across resets at
+commit 1511c45); the testbench's twelve runs on RTL at both levels, with checks of the four
+repairs that fail on the RTL before them; coverage and mutants at both levels on the current RTL;
+`occ_lane` signed off on the current RTL and constraints (SIGNOFF PASS, run lane-9, byte for byte
+run lane-8, with `scan_en` timed in capture); the documents' register-port, reset and MBIST rules
+and the scan routes as built (`doc/interface.rst`, `doc/specification.rst`).
+
+Closed on the RTL of commit 011a026 only: `occ_top` signed off (SIGNOFF PASS, run top-26, built
+by the committed flow of that time from a clean checkout of commit bbe270e and resumed across
+sessions), with the project's own scripts passing on it (scan shift, four-state check, floorplan
+and targets checks, stricter antenna deck, flat timing in all 8 mode and corner runs), its
+hand-off views and the test descriptions (`doc/test_description.rst`,
+`doc/test_description_top.rst`, from run top-26's netlists; the MBIST field wording since edited
+to match the generator).
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
+- `occ_top` on the current RTL: run top-27 (`runs/top-27.rst`) has been routed globally with no overflow and was in detailed routing at the last record. The top's
+  sign-off, its own scripts, its views and the test descriptions wait for its layout;
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
   platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which flat
   timing of run top-24 (`FLAT_CELL_LIB`, commit cacb6e3's script) reads -0.126 ns setup at slow in
@@ -165,7 +145,9 @@ sign-off command does not make):
   on the later revision;
 - `make signoff` has not run end to end in one go: attempt 4 was resumed across sessions in one
   clone, and its top's sign-off and scripts were run by hand as the target lists them;
-- of the three mutant survivors, lane 3 is proved only in part: its control part by k-induction,
-  and the last step (an unmarked word is equal in both copies, so are the errors) argued in
+- mutant survivors: top 12 (`u_reg_core.commit_ack` without its reset) is new with the mended RTL
+  and no test from the specification catches it (`runs/mutants.rst`); of the three earlier
+  survivors, lane 3 is proved only in part: its control part by k-induction, and the last step
+  (an unmarked word is equal in both copies, so are the errors) argued in
   `tests/mutant_proof/lane_miter.sv`; a miter that carries both data paths was stopped after
   30 minutes in its induction step (`runs/mutants.rst`).
