@@ -476,3 +476,10 @@ made by hand in the RTL, that leaves ``commit_ack`` out of the reset branch so t
 value through the whole reset (the tries at 0, 3 and 5 core cycles failed on it). The command's
 mutant, rerun with ``+signoff_mutant=12`` on the ``core_reset`` run, passes them. The tries stay in
 the bench, since they check a rule of the interface that no other run reached.
+
+The bench of commit 544298d, run on the RTL before commit 1511c45 (``--only bench`` on a scratch
+worktree), fails three runs: ``core_reset`` (the three COMMITs early in a core reset acked 7 host
+cycles after the release, and all four of these tries acked only after the release),
+``host_reset`` (STATUS read 00000000 after a host reset, expected 00060102) and ``mbist``
+(MBIST_STATUS captured during a core reset reads done with no failure for every controller). On
+the RTL of commit 1511c45 all twelve runs pass.
