@@ -274,7 +274,8 @@ Sign-off closes four modes at the slow and the fast corner, with 0.26 ns setup a
      - 40 ns
      - 40 ns
      - 100 ns
-     - ``test_mode`` = 1, ``scan_en`` = 0, MBIST off
+     - ``test_mode`` = 1, MBIST off. ``scan_en`` is left free, so that its tree is
+       timed from the port against its input budget.
    * - ``mbist``
      - 8.695 ns
      - 40 ns
