@@ -299,13 +299,13 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - `lane-9 <lane-9.rst>`__; ``runs/excerpts/occ_lane_9_signoff.txt``,
        ``runs/excerpts/occ_lane_9_scan_en.txt``
    * - top-27
-     - RTL 1511c45, constraints 16eddd3, flow e54cd5a
+     - RTL 1511c45, constraints 16eddd3, flow 67aa457
      - top
-     - global placement (scan order refitted), clock tree, global route with no overflow; then in detailed routing at the last record
-     - -0.466 (global route, flow)
+     - global placement (scan order refitted), clock tree, global route with no overflow, detailed route with the route stage's ECO (2 shorts left), finish of the base variant; then in the final ECO at the last record
+     - -0.58 (after the route stage's ECO, sign-off's extraction); -0.466 at global route (flow)
      - \-
-     - +0.051 (global route, flow)
+     - -0.02 (after the route stage's ECO)
      - 0
-     - \-
+     - 2 shorts after the route stage
      - 27,226 / 493,007 um2 at global route
-     - `top-27 <top-27.rst>`__
+     - `top-27 <top-27.rst>`__; ``runs/img/occ_top_top27_route.png``

@@ -167,4 +167,27 @@ placed figures as in the second try, then:
 
 The core reset no longer sets the worst path, and the worst endpoints are the load router's
 address registers, as on runs top-20 and top-22, which the route stage's repair with sign-off's
-extraction and the final ECO answered there. Detailed routing started at 02:15 UTC.
+extraction and the final ECO answered there.
+
+The route stage took 1 h 12 min (02:15 to 03:28 UTC). Detailed routing reached 0 violations in
+its 17th iteration, about 35 minutes in. The stage's ECO (``flow/occ_top/route_eco.tcl``), with
+sign-off's extraction, then read setup -0.35 ns and hold -0.04 ns, inserted 117 buffers for slew,
+capacitance and fanout, took setup to -0.049 ns by sizing and pin swaps and hold to +0.062 ns
+with 61 buffers, and rerouted the 387 nets it had touched. That reroute stopped at its 20th
+iteration with 2 shorts (Metal3, Metal5), and timing on the rerouted wires read::
+
+   worst slack max -0.58
+   worst slack min -0.02
+
+with the longest wires' drivers over their capacitance limit (``fanout7109/X`` 0.48 pF against
+0.30). Run top-25 left this stage at setup -1.40 ns before its final ECO closed it. The base
+variant then finished (4.09 m of wire, 1,403 antenna diodes, 3,143 registers), and the final ECO
+(variant ``eco``) started at 03:32 UTC, which reroutes every net in the route stage's DRC report.
+
+Layout of the routed top before the final ECO (the flow's own ``final_all`` picture of the base
+variant): ``runs/img/occ_top_top27_route.png``.
+
+.. image:: img/occ_top_top27_route.png
+
+Not reached in this run so far: the final ECO's rounds, the final mend, GDS, views, the top's
+sign-off and the project's own scripts on its final database.

@@ -34,7 +34,7 @@ gave SIGNOFF PASS with 29 checks passed (setup +0.055 ns, hold +0.064 ns, `scan_
 committed flow (`runs/top-27.rst`). Its first try stopped in the scan order, since the placer
 gathered the register file's held thresholds in the north and left the east column beside
 `u_lane0` without the cells that the chains need; the flow now spreads them there (commit
-e54cd5a), and the order passes. A second try stopped at global route, where the placer had left the core reset synchronizer at the south end, 2.3 mm from `u_lane0`'s reset pin (setup -1.7 ns after the tree); the flow now places it halfway up the west column (commit 67aa457). The third try routed globally with no overflow and setup at -0.466 ns after the stage's repair (the flow's estimate, on the load router's address registers as on earlier runs), and went on into detailed routing; the flow was in detailed routing at the last record (runs/top-27.rst).
+e54cd5a), and the order passes. A second try stopped at global route, where the placer had left the core reset synchronizer at the south end, 2.3 mm from `u_lane0`'s reset pin (setup -1.7 ns after the tree); the flow now places it halfway up the west column (commit 67aa457). The third try routed globally with no overflow and setup at -0.466 ns after the stage's repair (the flow's estimate, on the load router's address registers as on earlier runs), and routed in detailed routing with the route stage's ECO to setup -0.58 ns and hold -0.02 ns with sign-off's extraction and 2 shorts, which the final ECO reroutes (run top-25 had left that stage at -1.40 ns before its final ECO closed it). The final ECO was running at the last record (picture of the routed top before it: `runs/img/occ_top_top27_route.png`).
 
 The last signed-off top is run top-26, on the RTL of commit 011a026, without the four repairs
 and without `scan_en` timed in capture (`runs/make-signoff.rst`, attempt 4: `make signoff` from a
@@ -52,7 +52,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off (run lane-9 on the current RTL, with `scan_en` timed in capture: +32.4 ns setup, +0.35 ns hold at the fast corner); top, not yet on the current RTL (run top-27: -0.466 ns setup after the global route stage's repair, flow's estimate); the last signed-off top, run top-26 on the RTL of 011a026 (final mend of f4c4f86): +0.057 ns setup, +0.058 ns hold at sign-off (whole run, SIGNOFF PASS), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.055 ns, hold +0.210 ns slow and +0.061 ns fast; earlier runs at sign-off: top-24 +0.134 / +0.024 ns (flat +0.055, +0.071, +0.024), top-23 +0.092 / +0.072, top-25 missed hold by 0.159 ns at two port registers; on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold in flat timing (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226; lane-9, 03950aa (the same lane figures); top-27, e54cd5a; top-26, 9762417, sign-off again at b9e8bb6 (`runs/make-signoff.rst`); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f |
+| core clock, slow corner | 8.695 ns (115 MHz) | lane: +0.055 ns setup, +0.064 ns hold at sign-off (run lane-9 on the current RTL, with `scan_en` timed in capture: +32.4 ns setup, +0.35 ns hold at the fast corner); top, not yet on the current RTL (run top-27 before its final ECO: -0.58 ns setup, -0.02 ns hold after the route stage's ECO with sign-off's extraction); the last signed-off top, run top-26 on the RTL of 011a026 (final mend of f4c4f86): +0.057 ns setup, +0.058 ns hold at sign-off (whole run, SIGNOFF PASS), with no recovery or removal miss in any mode; flat across the hierarchy (each lane with its own extraction, the cell Liberty that sign-off reads): all 8 mode and corner runs pass, setup +0.055 ns, hold +0.210 ns slow and +0.061 ns fast; earlier runs at sign-off: top-24 +0.134 / +0.024 ns (flat +0.055, +0.071, +0.024), top-23 +0.092 / +0.072, top-25 missed hold by 0.159 ns at two port registers; on the kit's later Liberty revision 0.1.4, run top-24 reads -0.126 ns setup and -0.026 ns hold in flat timing (open, see Status) | lane-5, c08e130; lane-6, 20a08c1; lane-8, b08f226; lane-9, 03950aa (the same lane figures); top-27, 67aa457; top-26, 9762417, sign-off again at b9e8bb6 (`runs/make-signoff.rst`); top-23, 4928e4b; top-24, ca69759; top-25, 8433e8f |
 | throughput | 98 Mpixel/s or more | 109.24 Mpixel/s (bench figure `mpixels_per_s`) | bench workload, b511d83, 011a026 and 1511c45 (CI at e54cd5a) |
 | latency, read to label | at most 12 cycles | 9 to 11 cycles by pixel position, checked on every label | bench, b511d83 |
 | MBIST run | within 50,000 core cycles | 7,073 cycles through the TAP; passes on the lane's final netlist and on the top's final netlist with the lanes as RTL (gate-level bench) | lane-5, lane-6; top-24 and top-26 sign-off |
@@ -134,7 +134,7 @@ to match the generator).
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
-- `occ_top` on the current RTL: run top-27 (`runs/top-27.rst`) has been routed globally with no overflow and was in detailed routing at the last record. The top's
+- `occ_top` on the current RTL: run top-27 (`runs/top-27.rst`) has been routed (two shorts and -0.58 ns setup left for the final ECO) and was in its final ECO at the last record. The top's
   sign-off, its own scripts, its views and the test descriptions wait for its layout;
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
   platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which flat
