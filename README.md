@@ -32,9 +32,16 @@ gave SIGNOFF PASS with 29 checks passed (setup +0.055 ns, hold +0.064 ns, `scan_
 
 **`occ_top` is not signed off on this RTL.** Run top-27 builds it from the mended RTL with the
 committed flow (`runs/top-27.rst`). Its first try stopped in the scan order, since the placer
-gathered the register file's held thresholds in the north and left the east column beside
-`u_lane0` without the cells that the chains need; the flow now spreads them there (commit
-e54cd5a), and the order passes. A second try stopped at global route, where the placer had left the core reset synchronizer at the south end, 2.3 mm from `u_lane0`'s reset pin (setup -1.7 ns after the tree); the flow now places it halfway up the west column (commit 67aa457). The third try routed globally with no overflow and setup at -0.466 ns after the stage's repair (the flow's estimate, on the load router's address registers as on earlier runs), and routed in detailed routing with the route stage's ECO to setup -0.58 ns and hold -0.02 ns with sign-off's extraction and 2 shorts, which the final ECO reroutes (run top-25 had left that stage at -1.40 ns before its final ECO closed it). The final ECO was running at the last record (picture of the routed top before it: `runs/img/occ_top_top27_route.png`).
+gathered the register file's held thresholds in the north and left the east column beside `u_lane0`
+without the cells that the chains need; the flow now spreads them there (commit e54cd5a). A second
+try reached global route with setup at -1.7 ns after the tree, because the placer had left the core
+reset synchronizer at the south end, 2.3 mm from `u_lane0`'s reset pin; the flow now places it
+halfway up the west column (commit 67aa457). The third try routed globally with no overflow (setup
+-0.466 ns at the flow's estimate, on the load router's address registers as on earlier runs) and was
+routed in 1 h 12 min. The route stage's ECO left setup at -0.58 ns and hold at -0.02 ns with sign-
+off's extraction, and 2 shorts, for the final ECO to answer (run top-25 had left that stage at -1.40
+ns before its final ECO closed it). The final ECO was running at the last record (picture of the
+routed top before it: `runs/img/occ_top_top27_route.png`).
 
 The last signed-off top is run top-26, on the RTL of commit 011a026, without the four repairs
 and without `scan_en` timed in capture (`runs/make-signoff.rst`, attempt 4: `make signoff` from a
@@ -43,8 +50,9 @@ whole sign-off gave SIGNOFF PASS with 30 checks passed (setup +0.057 ns, hold +0
 5,662 s, LVS 11 of 11, record 19 of 19; excerpt `runs/excerpts/occ_top_26_signoff_2.txt`,
 picture `runs/img/occ_top_top26_final.png`), and the project's own scripts passed on it. Its
 figures stand in the table below as those of the last signed-off top. Earlier signed-off tops
-(runs top-20, top-23 and top-24) are recorded in `runs/`. The final mend's list of clock buffers (`flow/occ_top/clock_mend.txt`) names `clkbuf_2_3_0_host_clk`, which run top-27's tree has too.
-
+(runs top-20, top-23 and top-24) are recorded in `runs/`. The final mend's list of clock
+buffers (`flow/occ_top/clock_mend.txt`) names `clkbuf_2_3_0_host_clk`, which run top-27's tree
+has too.
 
 ## Targets and measured results
 
