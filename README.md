@@ -38,10 +38,10 @@ try reached global route with setup at -1.7 ns after the tree, because the place
 reset synchronizer at the south end, 2.3 mm from `u_lane0`'s reset pin; the flow now places it
 halfway up the west column (commit 67aa457). The third try routed globally with no overflow (setup
 -0.466 ns at the flow's estimate, on the load router's address registers as on earlier runs) and was
-routed in 1 h 12 min. The route stage's ECO left setup at -0.58 ns and hold at -0.02 ns with sign-
-off's extraction, and 2 shorts, for the final ECO to answer (run top-25 had left that stage at -1.40
-ns before its final ECO closed it). The final ECO was running at the last record (picture of the
-routed top before it: `runs/img/occ_top_top27_route.png`).
+routed in 1 h 12 min. The route stage's ECO left setup at -0.58 ns and hold at -0.02 ns with
+sign-off's extraction, and 2 shorts, for the final ECO to answer (run top-25 had left that stage at
+-1.40 ns before its final ECO closed it). The final ECO was running at the last record (picture of
+the routed top before it: `runs/img/occ_top_top27_route.png`).
 
 The last signed-off top is run top-26, on the RTL of commit 011a026, without the four repairs
 and without `scan_en` timed in capture (`runs/make-signoff.rst`, attempt 4: `make signoff` from a
