@@ -189,5 +189,12 @@ variant): ``runs/img/occ_top_top27_route.png``.
 
 .. image:: img/occ_top_top27_route.png
 
+The final ECO (``flow/occ_top/final_eco.tcl``, 03:32 to 03:51 UTC) moved the 32 lockups beside
+the lanes' scan inputs, rerouted the nets of the 2 shorts, inserted 67 buffers for the electrical
+limits, and with sign-off's extraction took setup from -0.58 to -0.081 ns (8 endpoints left, the
+worst ``u_combiner.min_error[0][4]``) by sizing and pin swaps and hold from -0.017 ns to met with
+18 buffers. Its detailed route ended with 0 violations (5,757 in the first iteration). The first
+antenna round followed.
+
 Not reached in this run so far: the final ECO's rounds, the final mend, GDS, views, the top's
 sign-off and the project's own scripts on its final database.
