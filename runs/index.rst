@@ -301,7 +301,7 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
    * - top-27
      - RTL 1511c45, constraints 16eddd3, flow 67aa457
      - top
-     - global placement (scan order refitted), clock tree, global route with no overflow, detailed route with the route stage's ECO (2 shorts left), finish of the base variant, final ECO (setup -0.081, hold met, 0 violations); then in the ECO's first antenna round at the last record
+     - global placement (scan order refitted), clock tree, global route with no overflow, detailed route with the route stage's ECO (2 shorts left), finish of the base variant, final ECO (setup -0.081, hold met, 0 violations); first antenna round (109 antenna nets left, setup -0.53); then in the second antenna round at the last record
      - -0.58 (after the route stage's ECO, sign-off's extraction); -0.466 at global route (flow)
      - \-
      - -0.02 (after the route stage's ECO)

@@ -194,7 +194,12 @@ the lanes' scan inputs, rerouted the nets of the 2 shorts, inserted 67 buffers f
 limits, and with sign-off's extraction took setup from -0.58 to -0.081 ns (8 endpoints left, the
 worst ``u_combiner.min_error[0][4]``) by sizing and pin swaps and hold from -0.017 ns to met with
 18 buffers. Its detailed route ended with 0 violations (5,757 in the first iteration). The first
-antenna round followed.
+antenna round followed (``flow/occ_top/final_antenna.tcl``, 03:52 to 04:42 UTC): 271 nets over
+the antenna ratio before it, 349 pins given 215 diodes and 134 buffers at the largest size, 0
+routing violations after 14 iterations, 109 antenna nets left, and setup -0.53 ns and hold
++0.06 ns on the rerouted wires. On run top-25 the same rounds ran in the same order, and its
+timing round after the second antenna round and the final mend closed setup. The second antenna
+round started at 04:42 UTC, and this record ends there.
 
 Not reached in this run so far: the final ECO's rounds, the final mend, GDS, views, the top's
 sign-off and the project's own scripts on its final database.

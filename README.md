@@ -41,7 +41,8 @@ halfway up the west column (commit 67aa457). The third try routed globally with 
 routed in 1 h 12 min. The route stage's ECO left setup at -0.58 ns and hold at -0.02 ns with
 sign-off's extraction, and 2 shorts, for the final ECO to answer (run top-25 had left that stage at
 -1.40 ns before its final ECO closed it). The final ECO then took setup to -0.081 ns (8 endpoints)
-with hold met and no routing violation, and its antenna rounds were running at the last record
+with hold met and no routing violation, and after the first of its antenna rounds (109 of 271
+antenna nets left, setup -0.53 ns on the rerouted wires) the second was running at the last record
 (picture of the routed top before it: `runs/img/occ_top_top27_route.png`).
 
 The last signed-off top is run top-26, on the RTL of commit 011a026, without the four repairs
@@ -143,8 +144,10 @@ to match the generator).
 
 Open, with figures in `runs/` and rows in `signoff/pending` (the project's own checks, which the
 sign-off command does not make):
-- `occ_top` on the current RTL: run top-27 (`runs/top-27.rst`) has been routed and through its final ECO (setup -0.081 ns, hold met, with sign-off's extraction in the flow), and was in the ECO's antenna rounds at the last record. The top's
-  sign-off, its own scripts, its views and the test descriptions wait for its layout;
+- `occ_top` on the current RTL: run top-27 (`runs/top-27.rst`) has been routed and through its final
+  ECO (setup -0.081 ns, hold met, with sign-off's extraction in the flow), and was in the second of
+  the ECO's antenna rounds at the last record. The top's sign-off, its own scripts, its views and
+  the test descriptions wait for its layout;
 - the cell Liberty's revision: the flow, the sign-off command and flat timing read the ORFS
   platform's copy (revision 0.1.3); the kit's own copy is a later revision (0.1.4), on which flat
   timing of run top-24 (`FLAT_CELL_LIB`, commit cacb6e3's script) reads -0.126 ns setup at slow in
