@@ -542,39 +542,30 @@ with about 2,600 scanned top flops (estimate until synthesis) a chain holds abou
 Budgets
 =======
 
+The measured figures, each with the run that made it, are in the README's table of targets.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Budget
-     - Figure now
    * - cells as placed
      - lane 17,000, top 10,000, 78,000 in all
-     - lane 35,462 as placed, 37,268 at the end (run lane-5); top 17,117 at global placement (run top-12)
    * - throughput
      - 98 Mpixel/s or more on the sustained workload
-     - 109.24 (testbench workload run)
    * - latency
      - fixed per pixel position, at most 12 cycles from read to label
-     - 9 to 11, checked on every label by the testbench
    * - core clock
      - 8.695 ns at slow, 1.08 V, 125 C, in ``func`` and ``mbist``
-     - lane +0.055 ns setup, +0.064 ns hold at sign-off (run lane-5); top -0.35 ns at placement after repair (run top-12)
    * - IR drop
      - lane 0.3%, top 1.3%, at workload power
-     - lane passes at sign-off (run lane-5); top 0.8% from a sheet model (estimate)
    * - hold buffers
      - under 10% of cell area
-     - lane 1.50% of cell area (run lane-5)
    * - scan
      - 32 chains within 2%, no hop over 200 um, lockups
-     - lane 709 to 711 a chain, hops up to 174 um (run lane-5, check_floorplan); top 788 to 804 a chain (1.99% apart), hops up to 180.2 um on the final database (run top-26)
    * - lane outline
      - 2.5:1 at 52% utilization
-     - 2116.8 x 846.72 um, 52.6% (run lane-3)
    * - channels
      - at most 25 um between lanes
-     - 15.1 um (run top-10)
    * - MBIST
      - full run within 50,000 cycles on the final netlists
-     - 7,073 cycles on RTL and on the lane's final netlist in the testbench
