@@ -319,4 +319,6 @@ placed: no fill, tap or decap. Area is standard-cell area over the rows that the
      - 0
      - clean (the kit's deck, 3,608 s); antenna 1 of 1; stricter deck: none above 220
      - 17,290 synthesized; 28,254 / 513,423 um2 as placed at the end; hold cells 5.53% of cell area
-     - `top-28 <top-28.rst>`__; ``runs/excerpts/occ_top_28_signoff.txt``, ``runs/img/occ_top_top28_route.png``
+     - `top-28 <top-28.rst>`__; ``runs/excerpts/occ_top_28_signoff.txt``,
+       ``runs/excerpts/occ_top_28_signoff_record.txt`` (the figures of ``runs/signoff.csv``),
+       ``runs/img/occ_top_top28_route.png``, ``runs/img/occ_top_top28_final.png`` (delivered)

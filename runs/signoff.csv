@@ -17,17 +17,17 @@ occ_lane,wire_length_um,2.35474e+06
 occ_top,bench_cycles,6724
 occ_top,bench_mbist_cycles,7073
 occ_top,bench_mpixels_per_s,109.24
-occ_top,cell_area_um2,513366
+occ_top,cell_area_um2,513423
 occ_top,core_area_um2,9.67555e+06
 occ_top,die_area_um2,9.7735e+06
 occ_top,excepted_endpoints,1528
 occ_top,exceptions,7
-occ_top,hold_slack_ns,-0.010961
+occ_top,hold_slack_ns,0.002914
 occ_top,max_delays_ns,48.695
 occ_top,multicycles,3
 occ_top,period_ns,8.695
-occ_top,power_mw,271.891
-occ_top,setup_slack_ns,-0.001526
+occ_top,power_mw,271.889
+occ_top,setup_slack_ns,0.042598
 occ_top,synth_cells,17290
 occ_top,timed_endpoints,34081
-occ_top,wire_length_um,4.10248e+06
+occ_top,wire_length_um,4.10249e+06

@@ -221,3 +221,15 @@ sign-off runs) passes in all 8 mode and corner runs: setup +0.043 ns at slow in 
 hold +0.003 ns at fast in shift and capture, +0.050 ns at fast in func and mbist, +0.132 ns at
 slow (``runs/excerpts/occ_top_28_flat_timing.txt``); its run with the periods halved fails, as it
 must.
+
+The whole sign-off was run once more on the same eco3 database, with ``--record``
+(``signoff run signoff/occ_top.toml -j 12 --record`` at commit d50329e, 15:20 to 16:30 UTC):
+SIGNOFF PASS, 30 checks passed and the record written rather than compared; the same slack
+(setup +0.042598 ns, hold +0.002914 ns), DRC clean (4,197 s), IR drop 0.72% on VSS and 0.60% on
+VDD (8.61 and 7.20 mV). ``runs/signoff.csv`` holds this run's figures for ``occ_top``; excerpt
+``runs/excerpts/occ_top_28_signoff_record.txt``.
+
+Layout of the delivered top (the flow's ``final_all`` picture of variant eco3):
+``runs/img/occ_top_top28_final.png``.
+
+.. image:: img/occ_top_top28_final.png
