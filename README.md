@@ -82,9 +82,9 @@ placement with its early sign-off and the floorplan check, the top's early sign-
 netlist, and the project's own scripts, each of which is also run once on a bad input where it
 must fail. It runs these as five parts side by side (`make -j5`, each part's output printed
 together when the part ends; `TEST_JOBS` and `TEST_SIGNOFF_JOBS` set the parts and the sign-off
-command's threads). `.ci/run` took 7 min 10 s so in a clean clone of commit f8c6945 with an
-empty HOME (15 cores, nothing else running; 10 min 13 s at commit d911335 beside the top's
-sign-off), against 40 to 49 minutes with the parts one after another; its longest parts were the top's mutant proof (864 s) and the lane's
+command's threads). `.ci/run` took 8 min 24 s so in a clean clone of commit 2ba0af3 with an
+empty HOME (15 cores, nothing else running), against 40 to 49 minutes with the parts one after
+another; its longest parts were the top's mutant proof (864 s) and the lane's
 placement followed by the top's synthesis. Those runs go through `tests/expect_fail.sh`, which passes only when the script exits
 non-zero and prints its own verdict on that input (for example `SCAN SHIFT FAIL: 1 mismatches`
 after a `MISMATCH` on the chain whose expected bit was flipped): a compile error, a missing tool
